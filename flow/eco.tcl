@@ -1,24 +1,16 @@
 set corners {slow fast}
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage final.odb
+load_stage 5_route.odb
 source flow/scan_timing.tcl
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's own extraction of the last run is read for each corner where it exists. Otherwise the routed
-# database is extracted here.
-set spef_dir build/signoff/snowdon_mcs/parasitics
-if {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
-  read_spef -corner slow $spef_dir/SS.spef
-  read_spef -corner fast $spef_dir/FF.spef
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $flow_dir/eco_extracted.spef
-  read_spef -corner slow $flow_dir/eco_extracted.spef
-  read_spef -corner fast $flow_dir/eco_extracted.spef
-}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/eco_before.spef
+read_spef -corner slow $flow_dir/eco_before.spef
+read_spef -corner fast $flow_dir/eco_before.spef
 stage_report eco_before
 
 # CELLS BEFORE
@@ -28,7 +20,6 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-remove_fillers
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
@@ -102,23 +93,8 @@ if {[llength $changed]} {
   puts "nothing to change"
 }
 
-# FILL AND OUTPUTS
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# OUTPUTS
+check_antennas -report_file $flow_dir/reports/eco_antennas.txt
 global_connect
 check_supply_pins
-save_stage eco.odb
-write_def $flow_dir/eco.def
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
-  }
-}
-write_verilog -remove_cells $physical $flow_dir/eco.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/eco.spef
-read_spef -corner slow $flow_dir/eco.spef
-read_spef -corner fast $flow_dir/eco.spef
-stage_report eco
+save_stage 5_eco.odb

@@ -1,7 +1,7 @@
 set corners {slow fast}
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage 5_route.odb
+load_stage 5_eco.odb
 source flow/scan_timing.tcl
 set block [ord::get_db_block]
 

@@ -23,7 +23,7 @@ RTL = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".jo
 SDC = constraints/func.sdc constraints/flow.sdc
 
 .PHONY: synth synth-trial floorplan pdn power-sources scan global_place stitch place cts global_route route final \
-  gds eco signoff clock-check check-floorplan check-floorplan-bad clean-flow FORCE
+  gds eco handoff signoff clock-check check-floorplan check-floorplan-bad clean-flow FORCE
 
 # CONTENT STAMPS
 # Each stage depends on build/flow/STAGE.inputs, the sha256 sums of the files that it reads. The stamp is rewritten
@@ -39,8 +39,8 @@ INPUTS_place = flow/place.tcl $(COMMON)
 INPUTS_cts = flow/cts.tcl $(COMMON)
 INPUTS_global_route = flow/global_route.tcl flow/scan_timing.tcl $(COMMON)
 INPUTS_detail_route = flow/detail_route.tcl flow/scan_timing.tcl $(COMMON)
-INPUTS_finish = flow/finish.tcl flow/scan_timing.tcl $(COMMON)
 INPUTS_eco = flow/eco.tcl flow/scan_timing.tcl $(COMMON)
+INPUTS_finish = flow/finish.tcl flow/scan_timing.tcl $(COMMON)
 
 FORCE:
 $(FLOW_DIR)/%.inputs: FORCE
@@ -130,17 +130,18 @@ route: $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_grt.odb $(FLOW_DIR)/detail_route.inputs
 	$(call stage,detail_route)
 
-# The final stage writes the database, DEF, netlist and layout picture, then streams the GDS beside the DEF.
+# The ECO stage repairs the last setup and hold misses on the routed database and routes the changed nets again.
+# With nothing to mend it passes the database on unchanged.
+eco: $(FLOW_DIR)/5_eco.odb
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/eco.inputs
+	$(call stage,eco)
+
+# The final stage fills the rows and writes the database, DEF, netlist, parasitics and layout picture, then streams
+# the GDS beside the DEF.
 final gds: $(FLOW_DIR)/final.gds
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/finish.inputs
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/finish.inputs
 	$(call stage,finish)
 	$(call stream,final)
-
-# ECO on the routed database, with sign-off's parasitics where they exist.
-eco: $(FLOW_DIR)/eco.gds
-$(FLOW_DIR)/eco.gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/eco.inputs
-	$(call stage,eco)
-	$(call stream,eco)
 
 # GDS
 # KLayout finds the LEFs relative to the DEF's real folder, so the technology file is written there. The SRAMs
@@ -158,11 +159,29 @@ define stream
 	mv $(FLOW_DIR)/$(1).gds.tmp $(FLOW_DIR)/$(1).gds
 endef
 
+# HAND-OFF VIEWS
+# GDS, abstract LEF, a Liberty timing model for each corner, the netlist, parasitics, constraints and pin order.
+HANDOFF = $(FLOW_DIR)/handoff
+handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl
+	mkdir -p $(HANDOFF)
+	for corner in slow typical fast; do \
+	  HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
 # SIGN-OFF
-# Builds whatever is out of date through the GDS, then runs every check in both modes and at every corner. The
-# exit status is signoff's, so SIGNOFF FAIL stops make.
+# Builds whatever is out of date through the GDS, then runs every check in both modes and at every corner, and the
+# project's own checks on the final database, its netlist and parasitics. Both always run; make fails if either
+# failed.
 signoff: $(FLOW_DIR)/final.gds
-	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) 2>&1 | tee $(LOGS)/signoff.log
+	status=0; \
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory -f scripts/checks.mk own-checks CHECKS_STAGE=final \
+	  CHECKS_SPEF=$(FLOW_DIR)/final.spef CHECKS_THREADS=$(NUM_CORES) 2>&1 | tee $(LOGS)/own_checks.log || status=1; \
+	tail -n 1 $(LOGS)/signoff.log; tail -n 1 $(LOGS)/own_checks.log; \
+	exit $$status
 
 # PORT REGISTERS AND CLOCK SLEW
 # One session a corner, as sign-off reads them.

@@ -13,19 +13,43 @@ foreach inst [$block getInsts] {
   set root [clock_root [$inst findITerm CLK]]
   if {$root ni {clk clk_reg}} { error "[$inst getName] is clocked from '$root', not from clk or clk_reg" }
   lassign [$inst getLocation] x y
-  dict lappend domain_flops $root [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst]
+  set clock_net [[$inst findITerm CLK] getNet]
+  dict lappend domain_flops $root [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst [$clock_net getName]]
 }
 
 # CHAIN ORDER
 # Flops are cut into bands by height, one band a chain, counted from the south like the west scan pins. A chain
 # runs east through the lower half of its band and back west through the upper half, so both of its ends lie near
-# the west edge.
+# the west edge. Along that path the flops of one gated clock net are kept together, in the order of their mean
+# position, so that most shift paths launch and capture on one branch of the tree. A chain crossing from branch
+# to branch at every flop needed thousands of hold buffers on its SI pins.
 proc band_order {flops} {
   set flops [lsort -real -index 1 $flops]
   set half [expr {[llength $flops] / 2}]
   set outward [lsort -real -index 0 [lrange $flops 0 [expr {$half - 1}]]]
   set inward [lsort -real -decreasing -index 0 [lrange $flops $half end]]
-  return [concat $outward $inward]
+  set path [concat $outward $inward]
+
+  set sums [dict create]
+  set members [dict create]
+  set position 0
+  foreach flop $path {
+    dict incr sums [lindex $flop 3] $position
+    dict incr members [lindex $flop 3]
+    incr position
+  }
+  set keyed {}
+  set position 0
+  foreach flop $path {
+    set net [lindex $flop 3]
+    lappend keyed [list [expr {double([dict get $sums $net]) / [dict get $members $net]}] $net $position $flop]
+    incr position
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend ordered [lindex $entry 3]
+  }
+  return $ordered
 }
 
 set core_flops [lsort -real -index 1 [dict get $domain_flops clk]]

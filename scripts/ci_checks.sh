@@ -24,7 +24,7 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/snowdon_mcs.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci
+step function signoff run signoff/snowdon_mcs.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff/ci
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make -f flow/flow.mk global_place NUM_CORES="$THREADS"
