@@ -3,6 +3,10 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage 5_eco.odb
 source flow/scan_timing.tcl
+
+# Both scan controls are constants in every sign-off mode, so the hold of their own paths into SE pins and gate
+# test enables is no check there. The shift paths start at flops and keep theirs.
+set_false_path -hold -from [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 
 # FILL
