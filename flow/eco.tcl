@@ -24,6 +24,7 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
@@ -83,8 +84,7 @@ if {[llength $changed]} {
 
   # An ECO route can stop on a pin without an access point (DRT-1231) on nets it never touched. The wires of every
   # signal net are then destroyed, keeping the guides, and the route runs again.
-  set route_options [list -output_drc $flow_dir/reports/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1]
+  set route_options [list -output_drc $flow_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
   if {[catch {detailed_route {*}$route_options} message]} {
     puts "detailed_route stopped: $message"
     foreach net [$block getNets] {
