@@ -9,7 +9,19 @@ source flow/scan_timing.tcl
 set_false_path -hold -from [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 
+# GLOBAL ROUTE
+# The repairs need a global route of every net, both for the router's incremental mode and for the estimates of
+# the nets they change. The database's own guides are not enough: repair_timing stopped on one of them with
+# RSZ-0074 (a net's global route reaching one of its two pins), and without a global route it crashed in the
+# global router's callback.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -congestion_report_file $flow_dir/reports/eco_congestion_before.rpt
+
 # PARASITICS
+# Global-route estimates are made first, so that nets changed by the repairs below are estimated again. Every
+# other net keeps its extracted values, read over the estimates.
+estimate_parasitics -global_routing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/eco_before.spef
@@ -24,7 +36,6 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
@@ -59,8 +70,12 @@ foreach inst [$block getInsts] {
 puts "[llength $changed] cells new or resized"
 
 if {[llength $changed]} {
+  set changed_names [dict create]
+  foreach inst $changed { dict set changed_names [$inst getName] 1 }
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} { $inst setPlacementStatus LOCKED }
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
   }
   detailed_placement
   dict for {name entry} $before {
@@ -69,29 +84,18 @@ if {[llength $changed]} {
   }
   check_placement -verbose
 
-  # Nets of every changed cell lose their wires, so the router takes them again.
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
   global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_congestion.rpt
 
-  # An ECO route can stop on a pin without an access point (DRT-1231) on nets it never touched. The wires of every
-  # signal net are then destroyed, keeping the guides, and the route runs again.
-  set route_options [list -output_drc $flow_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-  if {[catch {detailed_route {*}$route_options} message]} {
-    puts "detailed_route stopped: $message"
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    detailed_route {*}$route_options
+  # DETAILED ROUTE
+  # The router did not keep the wires of untouched nets apart from its own: with only the changed nets unrouted,
+  # its first pass reported 1.5 million violations. Every signal and clock wire is therefore removed and the
+  # design routed again on the new global route, which takes about as long as the first detailed route.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+  detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+  set markers [llength [regexp -all -inline -line {^violation type} [exec cat $flow_dir/reports/eco_drc.rpt]]]
+  puts "router markers left: $markers"
 } else {
   global_route -end_incremental
   puts "nothing to change"

@@ -20,7 +20,6 @@ check_supply_pins
 # OUTPUTS
 # The database and the DEF are written before extraction, which drops the router's patches.
 save_stage 6_final.odb
-file copy -force $flow_dir/6_final.odb $flow_dir/final.odb
 write_def $flow_dir/final.def
 set physical {}
 foreach library [[ord::get_db] getLibs] {
@@ -52,3 +51,6 @@ puts [format "cells (no taps or fill) %d, cell area %.1f um2" $cells $cell_area]
 
 save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} $flow_dir/final.png
+
+# The final database is named only once the stage is complete, since make takes it as the stage's result.
+file copy -force $flow_dir/6_final.odb $flow_dir/final.odb

@@ -139,8 +139,10 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/eco.inputs
 # The final stage fills the rows and writes the database, DEF, netlist, parasitics and layout picture, then streams
 # the GDS beside the DEF.
 final gds: $(FLOW_DIR)/final.gds
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/finish.inputs
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/finish.inputs
 	$(call stage,finish)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	$(call stream,final)
 
 # GDS
@@ -153,10 +155,10 @@ define stream
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(realpath $(FLOW_DIR)) --map-files
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=snowdon_mcs -rd in_def=$(FLOW_DIR)/$(1).def \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(FLOW_DIR)/$(1).gds.tmp \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(FLOW_DIR)/$(1).tmp.gds \
 	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 \
 	  | tee $(LOGS)/$(1)_stream.log
-	mv $(FLOW_DIR)/$(1).gds.tmp $(FLOW_DIR)/$(1).gds
+	mv $(FLOW_DIR)/$(1).tmp.gds $(FLOW_DIR)/$(1).gds
 endef
 
 # HAND-OFF VIEWS
