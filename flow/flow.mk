@@ -176,10 +176,12 @@ handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl
 # SIGN-OFF
 # Builds whatever is out of date through the GDS, then runs every check in both modes and at every corner, and the
 # project's own checks on the final database, its netlist and parasitics. Both always run; make fails if either
-# failed.
+# failed. SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, to be committed after a change
+# that moves them.
+SIGNOFF_RECORD ?=
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk own-checks CHECKS_STAGE=final \
 	  CHECKS_SPEF=$(FLOW_DIR)/final.spef CHECKS_THREADS=$(NUM_CORES) 2>&1 | tee $(LOGS)/own_checks.log || status=1; \
 	tail -n 1 $(LOGS)/signoff.log; tail -n 1 $(LOGS)/own_checks.log; \

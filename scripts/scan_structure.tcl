@@ -43,9 +43,9 @@ proc scan_loads {net} {
   return $found
 }
 
-# SE must come from scan_en through buffers only.
+# SE must come from scan_en through buffers only. The routed tree that crosses the die is 22 buffers deep.
 proc from_scan_enable {iterm} {
-  for {set depth 0} {$depth < 20} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return 0 }
     foreach bterm [$net getBTerms] {
