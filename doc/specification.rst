@@ -356,6 +356,8 @@ slice i (16)                 root                      ``desc_valid[i]`` or slic
 head i, c (16 K)             slice i                   grant update or load of that head, or reset
 pair k (8)                   root                      an SRAM access of pair k in the next cycle
 matcher stages               root                      the phase that loads that stage, while any slice is busy
+matcher candidate o, g (64)  root                      phases 2 and 6, when a member of input group g requests
+                                                       output o or the entry is still valid
 residue write-back (4)       root                      a record write in the next cycle, initialisation
 grant port i (16)            root                      load at phase 8 and clear at phase 9
 register block               ``clk_reg``               a register access in progress
@@ -365,7 +367,9 @@ The root and slice enables come from ungated flops placed beside their gates. On
 and gate-enable flops, the 16 ``desc_ready`` flops and the synchronizers stay ungated, under 8% of the flops.
 
 A slice is busy while its capture or hold register is full, any of its heads is valid, any of its regions holds an
-entry, a record write-back or a grant is pending. ``desc_valid`` wakes the root and slice gates at the next edge,
+entry, one of its own SRAM accesses is in flight, or a record write-back or a grant is pending. The other input of
+the queue pair is not woken by these accesses. A head stage receives the phase, the slot count and the taken mask
+through AND gates opened by its slice's run enable, so a sleeping stage sees constants and its logic stays still. ``desc_valid`` wakes the root and slice gates at the next edge,
 so their clocks run from the second edge after ``desc_valid`` rises. ``desc_ready`` rises only from that edge,
 and falls at the same edge as the slice enable, one cycle before the gate stops the clock, so every accepted
 descriptor meets a running capture register.

@@ -96,10 +96,11 @@ module mcs_head_stage
   logic [4:0] refill_fanout;
   logic [4:0] direct_fanout;
 
-  // A head loaded at the end of phase 11 starts with the age of the next slot.
+  // A head loaded at the end of phase 11 starts with the age of the next slot. A direct load is stamped with the
+  // slot count of its own window, so its age is that step alone.
   assign window_end = phase_onehot[PHASE_WINDOW2];
   assign refill_age = saturate_age(slot - refill_desc.stamp + 16'(window_end));
-  assign direct_age = saturate_age(slot - direct_desc.stamp + 16'(window_end));
+  assign direct_age = 8'(window_end);
   assign refill_fanout = count_ones(refill_desc.destination);
   assign direct_fanout = count_ones(direct_desc.destination);
 

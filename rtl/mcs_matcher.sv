@@ -126,37 +126,44 @@ module mcs_matcher
   end
 
   // CANDIDATE REGISTERS
+  // Each output and group has its own gate, which stays closed while no nominee requests that entry. A closed
+  // entry keeps an old key and index, and every use of them is masked by the valid bit.
   logic [15:0][GROUPS-1:0]            candidate_valid_q;
   logic [15:0][GROUPS-1:0][KEY_W-1:0] candidate_key_q;
   logic [15:0][GROUPS-1:0][1:0]       candidate_index_q;
-  logic                               candidate_any;
-  logic                               candidate_enable;
-  logic                               candidate_clk;
+  logic                               candidate_phase;
 
-  // The stage also loads once after the last nominee leaves, so no entry survives into a later slot.
-  assign candidate_any = candidate_valid_q != '0;
-  assign candidate_enable = ((phase_onehot[PHASE_TREE1_LOW] || phase_onehot[PHASE_TREE2_LOW])
-                             && (active || candidate_any))
-                         || clock_force;
+  assign candidate_phase = phase_onehot[PHASE_TREE1_LOW] || phase_onehot[PHASE_TREE2_LOW];
 
-  mcs_clock_gate u_candidate_gate (
-    .clk         (clk_root),
-    .enable      (candidate_enable),
-    .test_enable (test_mode),
-    .gated_clk   (candidate_clk)
-  );
+  for (genvar o = 0; o < 16; o++) begin : g_candidate_output
+    for (genvar g = 0; g < GROUPS; g++) begin : g_candidate_group
+      logic candidate_enable;
+      logic candidate_clk;
 
-  always_ff @(posedge candidate_clk) begin
-    if (rst) begin
-      candidate_valid_q <= '0;
-    end else begin
-      candidate_valid_q <= candidate_valid_next;
+      // The entry also loads once after its last requester leaves, so no valid bit survives into a later slot.
+      assign candidate_enable = (candidate_phase && (candidate_valid_next[o][g] || candidate_valid_q[o][g]))
+                             || clock_force;
+
+      mcs_clock_gate u_candidate_gate (
+        .clk         (clk_root),
+        .enable      (candidate_enable),
+        .test_enable (test_mode),
+        .gated_clk   (candidate_clk)
+      );
+
+      always_ff @(posedge candidate_clk) begin
+        if (rst) begin
+          candidate_valid_q[o][g] <= 1'b0;
+        end else begin
+          candidate_valid_q[o][g] <= candidate_valid_next[o][g];
+        end
+      end
+
+      always_ff @(posedge candidate_clk) begin
+        candidate_key_q[o][g] <= candidate_key_next[o][g];
+        candidate_index_q[o][g] <= candidate_index_next[o][g];
+      end
     end
-  end
-
-  always_ff @(posedge candidate_clk) begin
-    candidate_key_q <= candidate_key_next;
-    candidate_index_q <= candidate_index_next;
   end
 
   // PHASES 3 AND 7 TREE LEVELS 3 AND 4

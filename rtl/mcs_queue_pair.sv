@@ -45,6 +45,8 @@ module mcs_queue_pair
   logic [1:0][7:0] write_address;
   logic            pin_enable;                    // SRAM enable pin register
   logic            read_sampled;                  // the SRAM sampled a read at the last edge
+  logic [1:0]      side_access;                   // pin_enable of each side's own accesses
+  logic [1:0]      side_sampled;                  // read_sampled of each side's own reads
 
   for (genvar s = 0; s < 2; s++) begin : g_side
 
@@ -183,7 +185,7 @@ module mcs_queue_pair
       write_address[s][7] = 1'(s);
     end
 
-    assign busy[s] = (|class_queued) | refill_active | pin_enable | read_sampled;
+    assign busy[s] = (|class_queued) | refill_active | side_access[s] | side_sampled[s];
   end
 
   // PIN REGISTERS
@@ -232,6 +234,19 @@ module mcs_queue_pair
   // read_sampled has no reset, so a read sampled at the edge where the core enters reset is still captured.
   always_ff @(posedge clk_pins) begin
     read_sampled <= pin_enable & ~pin_write;
+  end
+
+  // A side is kept busy by its own accesses only, to avoid waking the other input's slice.
+  always_ff @(posedge clk_pins) begin
+    if (rst) begin
+      side_access <= '0;
+    end else begin
+      side_access <= read_issue | write_issue;
+    end
+  end
+
+  always_ff @(posedge clk_pins) begin
+    side_sampled <= side_access & ~{2{pin_write}};
   end
 
   mcs_clock_gate u_data_gate (

@@ -183,6 +183,20 @@ module snowdon_mcs
   assign run_allow_d = {NUM_INPUTS{root_enable_d & init_done}} & slice_enable_d;
   assign run_allow_q = {NUM_INPUTS{root_enable}} & slice_enable;
 
+  // SLICE COPIES OF THE SLOT SIGNALS
+  // A head stage gets the phase, slot and taken mask only in cycles that end with an edge of its slice clock, to
+  // keep a sleeping stage still. In the other cycles it holds no head, nominee or pending write, and its grant,
+  // release and record-write outputs are 0 with or without the mask.
+  logic [NUM_INPUTS-1:0][11:0] slice_phase_onehot;
+  logic [NUM_INPUTS-1:0][15:0] slice_slot;
+  logic [NUM_INPUTS-1:0][15:0] slice_taken;
+
+  for (genvar i = 0; i < NUM_INPUTS; i++) begin : g_slice_copy
+    assign slice_phase_onehot[i] = phase_onehot & {12{run_allow_q[i]}};
+    assign slice_slot[i] = slot & {16{run_allow_q[i]}};
+    assign slice_taken[i] = taken & {16{run_allow_q[i]}};
+  end
+
   // INGRESS
   for (genvar i = 0; i < NUM_INPUTS; i++) begin : g_ingress
     mcs_ingress u_ingress (
@@ -245,8 +259,8 @@ module snowdon_mcs
       .rst             (rst),
       .clock_force     (clock_force),
       .test_mode       (test_mode),
-      .phase_onehot    (phase_onehot),
-      .slot            (slot),
+      .phase_onehot    (slice_phase_onehot[i]),
+      .slot            (slice_slot[i]),
       .config_core     (config_core),
       .region_length   (region_length[i]),
       .refill_en       (refill_en[i]),
@@ -254,7 +268,7 @@ module snowdon_mcs
       .direct_en       (direct_en[i]),
       .direct_desc     (direct_desc[i]),
       .backpressure    (backpressure),
-      .taken           (taken),
+      .taken           (slice_taken[i]),
       .grant1          (grant1[i]),
       .grant2          (grant2[i]),
       .nominee_valid   (nominee_valid[i]),
