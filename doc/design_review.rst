@@ -96,7 +96,7 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - K is set after the first synthesis to the value nearest 50,000 placed cells, and the core is sized from
        the measured area.
      - first synthesis record in runs/
-     - done: K = 3, 97,451 cells; size still about twice the plan (signoff/pending)
+     - done: K = 3, 97,451 cells; about twice the plan after layout (signoff/pending)
    * - R-12
      - The SRAM row draws most of the power in the north of the die, and one checkerboard bump per 50 um there
        gives about 4.6% drop.
@@ -104,14 +104,15 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - Sparse M7 straps, M8 and M9 densest over the SRAM row, a bump row along the SRAM row, and a per-region IR
        estimate before placement.
      - signoff ir with the bumps as power sources
-     - not yet run
+     - fails: 4.17% on VDD and 4.37% on VSS against 2.4%, at the residue SRAMs (run J, signoff/pending); the
+       grid has not yet been changed for it
    * - R-13
      - The kit's SRAM models OR new data into the old word, and the register-file model's pins differ from its
        LEF and Liberty.
      - medium
      - Own models of both macros with the Liberty pin names and plain writes.
      - every bench run reuses descriptor entries; gate-level simulation of the final netlist
-     - bench passes (ed114ea); gate-level simulation not yet run
+     - bench and gate-level simulation of the synthesized and final netlists pass (run J)
    * - R-14
      - Head A is released while an arrival of its class is being written to an empty region: no refill (nothing
        written yet) and no direct load (a write pending), so the arrival is stranded.

@@ -65,23 +65,23 @@ Kit cells stand only behind wrappers: ``mcs_sram_sp_256x64`` (fakeram_256x64), `
 
 The package ``mcs_pkg`` holds every size. ``NUM_CLASSES`` (K) moves the area most. It is allowed from 3 to 6 and
 does not change the throughput. K is 3, the value nearest the planned 50,000 cells after the trial synthesis.
-Cells per unit from that synthesis at K = 3 (SS corner, buffers included; the trial-synthesis run record has K = 4
-as well):
+Cells per unit from the synthesis of the frozen RTL at K = 3 (SS corner, buffers included; the trial-synthesis
+run record has K = 4 as well):
 
 ===================== ====== ============ ========= ======
 unit                  count  cells each   all cells flops
 ===================== ====== ============ ========= ======
-mcs_head_stage        16     3,448        55,172    4,784
-mcs_matcher           1      14,023       14,023    1,601
-mcs_queue_pair        8      1,464        11,709    1,544
+mcs_head_stage        16     3,212        51,392    4,784
+mcs_matcher           1      14,170       14,170    1,601
+mcs_queue_pair        8      1,496        11,972    1,576
 mcs_ingress           16     551          8,816     2,288
 mcs_residue_store     4      1,342        5,368     1,144
-mcs_regs              1      2,010        2,010     143
-top, timer, wrappers                      353       57
-total                                     97,451    11,561
+mcs_regs              1      1,920        1,920     143
+top, timer, wrappers                      1,165     57
+total                                     94,803    11,593
 ===================== ====== ============ ========= ======
 
-The head stages (weight units, nominations, head registers) and the matcher's 18-bit compare trees hold 70% of
+The head stages (weight units, nominations, head registers) and the matcher's 18-bit compare trees hold 69% of
 the cells, so the block is about twice the planned size even at K = 3.
 
 Formats
@@ -395,9 +395,9 @@ Floorplan
 
 The die is a 2.5:1 rectangle whose core gives 52% starting utilization, taken as (standard-cell area of the scan
 netlist at floorplan + macro area) / core area. Macro area is 8 x 16.72 x 42.0 + 4 x 8.36 x 28.0 = 6,554.2 um2.
-With 12,872.8 um2 of scan-netlist cells at K = 3, the core needs 37,362 um2. A die of 313.200 x 125.280 um with a
-2.16 um margin gives a core of 308.880 x 120.960 um, exactly 2.5:1 at the die and 52.00% at the core. The width
-leaves 11.8 um channels between the macros of the north row.
+With 12,573.1 um2 of scan-netlist cells at K = 3, the core needs 36,784 um2. A die of 311.850 x 124.740 um
+gives a core of 305.478 x 120.420 um on the row and site grid, exactly 2.5:1 at the die and 52.00% at the core.
+The width leaves 11.5 um channels between the macros of the north row.
 
 - South edge: every descriptor, grant, backpressure and crossbar pin (1,696 pins), on M5 and M7, grouped per port
   from west to east: port 0 descriptor (valid, data, ready), grant (valid, last, pointer, served), backpressure,

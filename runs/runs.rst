@@ -24,4 +24,11 @@ H     2bb72e6      global route, stopped in     +0.003   0.0       -0.110    0  
                    scan hold buffers
 I     2bb72e6      global route, failed after   n/a      n/a       n/a       0        n/a   n/a     n/a        r05_global_route
                    7,592 hold buffers
+J     ad274cd to   routed, no ECO; sign-off     -0.027   -0.646    -0.057    0        0     110,292 14,836.1   r06_first_full_pass
+      5d8d3c9      fails slack, clocks, ir,
+                   record
+K     ad274cd to   ECO, GDS, sign-off; fails    -0.006   -0.140    -0.002    0        0     112,365 14,987.6   r06_first_full_pass
+      5d8d3c9      see record
+L     50fc131      synthesis and floorplan of   n/a      n/a       n/a       n/a      n/a   94,803  12,573.1   r08_rtl_freeze
+                   the frozen RTL
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================
