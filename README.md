@@ -14,7 +14,7 @@ port pins along the south edge, the register port, clocks and scan on the west e
 **Status: not signed off.** Run J took the trial RTL from an empty build folder through every stage to GDS and
 the full `signoff run` in both modes at every corner, without the ECO stage: SIGNOFF FAIL on slack, clocks, ir
 and record, with 25 checks passed. Run K is the same design through the ECO stage, which brought setup from
--27.3 ps to -6.1 ps and hold from -57.4 ps to -1.7 ps; its sign-off run repeats J's other results so far. The
+-27.3 ps to -6.1 ps and hold from -57.4 ps to -1.7 ps; its sign-off run repeats J's IR, DRC, LVS and other results. The
 misses are listed in signoff/pending. The RTL is frozen at 50fc131 (runs/r08_rtl_freeze.rst), one power change
 after the RTL of runs J and K; the frozen RTL has been synthesized and floorplanned but not yet placed and routed.
 
@@ -40,7 +40,7 @@ Runs J and K are recorded in runs/r06_first_full_pass.rst: trial RTL of 0b4847a,
 | idle and partial-load power | 15% and 40% of full load | 11.6% and 57.4% (partial misses), routed netlist with its parasitics | K |
 | SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | bench |
 | no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | K |
-| static IR drop | 2.4% at the workload's power | 4.17% VDD, 4.37% VSS (miss; SRAM power overstated, see pending) | J |
+| static IR drop | 2.4% at the workload's power | 4.17% VDD, 4.37% VSS (miss; SRAM power overstated, see pending) | J, K |
 | DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | J, K |
 | equivalence, gate-level simulation, crossings | sign-off | pass | J, K |
 | mutants and coverage | sign-off bars | 26 of 30 and 19 of 20; lines 100%, branches 99.5% | J |
