@@ -1,10 +1,12 @@
 First full pass
 ===============
 
-Run J rebuilt the design from an empty build folder through every stage with the committed scripts, on 8
-threads, and took it to GDS and the first full sign-off run. The RTL is that of 0b4847a, unchanged since the trial
-synthesis. Synthesis, floorplan and outline came out as in run C (89,083 cells without buffers, die 313.200 x
-125.280 um at 52.00%).
+Runs J and K rebuilt the design from an empty build folder with make, stage by stage, on 8 threads. Where a
+stage's script failed (detailed route, ECO, GDS stream) it was fixed, committed and the stage run again, so the
+stages ran at the commits ad274cd (synthesis to global route) to 5d8d3c9 (sign-off), and no later commit changed
+the inputs of an earlier stage. The RTL is that of 0b4847a, unchanged since the trial synthesis. Synthesis,
+floorplan and outline came out as in run C (89,083 cells without buffers, die 313.200 x 125.280 um at 52.00%).
+This is not yet one uninterrupted ``make signoff`` from a clean checkout.
 
 Scan chains by clock branch
 ---------------------------
@@ -122,8 +124,18 @@ the database with only the changed nets unrouted, reported 1,539,012 violations 
 at 24 GB and was stopped, so the stage now removes every signal wire and routes the design again (0 violations,
 47 minutes).
 
-The new wires moved the parasitics again, and the final stage read setup -6.68 ps and hold -1.67 ps. Sign-off
-agreed:
+The new wires moved the parasitics again, and the final stage read setup -6.68 ps and hold -1.67 ps. The
+sign-off run of run K (``--record``, 8 threads, 110 minutes, most of it in the timing audits at SS):
+
+.. code-block:: text
+
+   SIGNOFF FAIL snowdon_mcs (not signed off): 25 passed; failed: ir, slack, clocks
+   fail port_skew/func/SS/clk: 0.077461 ns (at most 0.05555), 217 of 1765 port registers over
+   fail port_skew/func/TT/clk: 0.057035 ns (at most 0.05555), 1 of 1765 port registers over
+   fail drop/VDD: 4.1676 % (at most 2.4);  fail drop/VSS: 4.3726 % (at most 2.4)
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+and the slack items:
 
 .. code-block:: text
 

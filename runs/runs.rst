@@ -28,7 +28,7 @@ J     ad274cd to   routed, no ECO; sign-off     -0.027   -0.646    -0.057    0  
       5d8d3c9      fails slack, clocks, ir,
                    record
 K     ad274cd to   ECO, GDS, sign-off; fails    -0.006   -0.140    -0.002    0        0     112,365 14,987.6   r06_first_full_pass
-      5d8d3c9      see record
+      5d8d3c9      slack, clocks, ir
 L     50fc131      synthesis and floorplan of   n/a      n/a       n/a       n/a      n/a   94,803  12,573.1   r08_rtl_freeze
                    the frozen RTL
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

@@ -11,12 +11,12 @@ The specification is doc/specification.rst, the port and register behaviour doc/
 The picture is the routed layout of run K (runs/r06_first_full_pass.rst): the SRAM row along the north edge, the
 port pins along the south edge, the register port, clocks and scan on the west edge.
 
-**Status: not signed off.** Run J took the trial RTL from an empty build folder through every stage to GDS and
-the full `signoff run` in both modes at every corner, without the ECO stage: SIGNOFF FAIL on slack, clocks, ir
-and record, with 25 checks passed. Run K is the same design through the ECO stage, which brought setup from
--27.3 ps to -6.1 ps and hold from -57.4 ps to -1.7 ps; its sign-off run repeats J's IR, DRC, LVS and other results. The
-misses are listed in signoff/pending. The RTL is frozen at 50fc131 (runs/r08_rtl_freeze.rst), one power change
-after the RTL of runs J and K; the frozen RTL has been synthesized and floorplanned but not yet placed and routed.
+**Status: not signed off.** Run K took the trial RTL from an empty build folder through every stage, the ECO
+stage included, to GDS and the full `signoff run` in both modes at every corner: SIGNOFF FAIL on slack, clocks
+and ir, with 25 checks passed. Run J, the same routed design without the ECO stage, failed the same three
+checks with larger slack misses. The misses are listed in signoff/pending. The RTL is frozen at 50fc131
+(runs/r08_rtl_freeze.rst), one power change after the RTL of runs J and K; the frozen RTL has been synthesized
+and floorplanned but not yet placed and routed.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ Runs J and K are recorded in runs/r06_first_full_pass.rst: trial RTL of 0b4847a,
 | core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | -6.1 ps, 45 endpoints (miss) | K |
 | hold at SS, TT and FF | slack >= 0 | -1.7 ps at FF, 1 endpoint (miss); -57.4 ps before the ECO | K, J |
 | register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | K |
-| port registers within 5% of the mean arrival | 55.6 ps | 78.0 ps at SS, 217 of 1,765 (miss) | J |
+| port registers within 5% of the mean arrival | 55.6 ps | 77.5 ps at SS, 217 of 1,765 (miss) | K |
 | clock slew at TT | 60 ps | 33.8 ps | J |
 | throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | bench |
 | first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | bench |
@@ -101,7 +101,8 @@ check, and ends with a line `N passed, N failed` (about 23 minutes on 6 threads)
 | `make own-checks` | four-state reset runs, scan structure and shift, gating and SLVT shares, outline, power ratios |
 | `make other-k` | the bench and model cases at K = 4, 5 and 6 |
 
-build/ may be a link to a cache folder; every result is rebuilt from the committed files. `make signoff` takes
+build/ may be a link to a cache folder; every result is rebuilt from the committed files. runs/signoff.csv is
+written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds run K's figures. `make signoff` takes
 about three hours on 8 threads (detailed route and the ECO's second detailed route about 50 minutes each, the
 sign-off run about an hour).
 
