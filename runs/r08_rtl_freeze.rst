@@ -30,5 +30,17 @@ starting utilization                            52.00%
 =============================================== ===================================
 
 The outline is the one that the 52% starting utilization gives for this RTL. Runs J and K used the trial RTL
-(0b4847a) and its slightly larger outline, 313.200 x 125.280 um. Placement, routing and sign-off of the frozen
-RTL have not run yet.
+(0b4847a) and its slightly larger outline, 313.200 x 125.280 um.
+
+Run M took the frozen RTL on through placement, the clock tree and global route (e666e31, 8 threads). The AND
+gates in front of each head stage cost no setup margin:
+
+================ ========= ========= ========= =============================================
+stage            setup WNS setup TNS hold WNS  notes
+================ ========= ========= ========= =============================================
+placement        +0.25 ps  0         n/a       92,610 cells, 21.5% SLVT, 12,945.0 um2 with taps
+clock tree       -3.41 ps  -4.38 ps  -89.2 ps
+global route     -0.46 ps  -0.63 ps  -41.0 ps  0 overflow, 5,678 hold buffers
+================ ========= ========= ========= =============================================
+
+Detailed route, ECO, GDS and sign-off of the frozen RTL have not been completed.

@@ -31,4 +31,6 @@ K     ad274cd to   ECO, GDS, sign-off; fails    -0.006   -0.140    -0.002    0  
       5d8d3c9      slack, clocks, ir
 L     50fc131      synthesis and floorplan of   n/a      n/a       n/a       n/a      n/a   94,803  12,573.1   r08_rtl_freeze
                    the frozen RTL
+M     e666e31      frozen RTL, global route;    -0.00046 -0.00063  -0.041    0        n/a   92,610  12,945.0   r08_rtl_freeze
+                   placement cells and area
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

@@ -15,8 +15,8 @@ port pins along the south edge, the register port, clocks and scan on the west e
 stage included, to GDS and the full `signoff run` in both modes at every corner: SIGNOFF FAIL on slack, clocks
 and ir, with 25 checks passed. Run J, the same routed design without the ECO stage, failed the same three
 checks with larger slack misses. The misses are listed in signoff/pending. The RTL is frozen at 50fc131
-(runs/r08_rtl_freeze.rst), one power change after the RTL of runs J and K; the frozen RTL has been synthesized
-and floorplanned but not yet placed and routed.
+(runs/r08_rtl_freeze.rst), one power change after the RTL of runs J and K; the frozen RTL has been placed and
+globally routed (run M: setup -0.46 ps, 0 overflow) but not yet detail-routed or signed off.
 
 ## Targets and results
 
@@ -81,7 +81,7 @@ Open (signoff/pending):
 - Partial-load power ratio (57.4% against 40%). The power change in the frozen RTL is measured at synthesis only,
   and no RTL change found so far reaches 40% with four line-rate inputs at fanout 8 (runs/r07_power_study.rst).
 - Size: 112,365 placed cells against about 50,000, at the smallest allowed K.
-- The frozen RTL has not been placed or routed.
+- The frozen RTL has not been detail-routed or signed off.
 
 ## Use
 
