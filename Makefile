@@ -12,10 +12,10 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # FUNCTION
-bench:
+bench: sram-power-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
-mutants:
+mutants: sram-power-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/mutants
 
 # The bench and regenerated model cases on copies with the other allowed numbers of fanout classes.

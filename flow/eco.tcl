@@ -37,8 +37,11 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+
+# The full detailed route below moves the parasitics again. In run K it took setup from the repaired 0 to -6.7 ps
+# and hold from +5 to -1.7 ps, so both repairs aim 10 ps beyond zero.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 
 # Hold misses that repair_timing leaves get one buffer in front of the capturing pin, up to three rounds.
 set hold_buffer BUFx2_ASAP7_75t_L

@@ -23,7 +23,7 @@ RTL = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".jo
 SDC = constraints/func.sdc constraints/flow.sdc
 
 .PHONY: synth synth-trial floorplan pdn power-sources scan global_place stitch place cts global_route route final \
-  gds eco handoff signoff clock-check check-floorplan check-floorplan-bad clean-flow FORCE
+  gds eco handoff sram-power-views signoff clock-check check-floorplan check-floorplan-bad clean-flow FORCE
 
 # CONTENT STAMPS
 # Each stage depends on build/flow/STAGE.inputs, the sha256 sums of the files that it reads. The stamp is rewritten
@@ -173,13 +173,22 @@ handoff: $(FLOW_DIR)/final.gds flow/handoff.tcl
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
 
+# SRAM VIEWS FOR POWER
+# Sign-off reads these copies of the SRAM views, whose power data are taken out so that power and IR analysis count
+# the requirements' SRAM figures (power.macro_mw) alone.
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+SRAM_POWER_VIEWS = build/lib/fakeram_256x64.lib build/lib/fakeregfile_64x64.lib
+sram-power-views: $(SRAM_POWER_VIEWS)
+$(SRAM_POWER_VIEWS) &: flow/sram_power_views.py $(SRAM_LIBS)
+	python3 flow/sram_power_views.py build/lib $(SRAM_LIBS)
+
 # SIGN-OFF
 # Builds whatever is out of date through the GDS, then runs every check in both modes and at every corner, and the
 # project's own checks on the final database, its netlist and parasitics. Both always run; make fails if either
 # failed. SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, to be committed after a change
 # that moves them.
 SIGNOFF_RECORD ?=
-signoff: $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds $(SRAM_POWER_VIEWS)
 	status=0; \
 	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk own-checks CHECKS_STAGE=final \

@@ -24,6 +24,7 @@ step() {
 }
 
 # FUNCTION
+step sram_views make -f flow/flow.mk sram-power-views
 step function signoff run signoff/snowdon_mcs.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff/ci
 
 # FLOW THROUGH GLOBAL PLACEMENT

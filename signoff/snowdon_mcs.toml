@@ -15,13 +15,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The views under lib are the kit's with their placeholder power data taken out (make -f flow/flow.mk
+# sram-power-views), so that power and IR analysis take the requirements' 2.5 mW and 1.2 mW an SRAM from
+# [power] macro_mw and do not add the kit's own figures to them. Timing is unchanged.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+lib = "build/lib/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
+lib = "build/lib/fakeregfile_64x64.lib"
 
 [[timing.port]]
 name = "scan_*"
