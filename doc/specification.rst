@@ -366,6 +366,12 @@ register block               ``clk_reg``               a register access in prog
 The root and slice enables come from ungated flops placed beside their gates. Only the slot timer, the wake-up
 and gate-enable flops, the 16 ``desc_ready`` flops and the synchronizers stay ungated, under 8% of the flops.
 
+Port budgets count from the mean clock arrival, so every register on a path from or to a data port (1,765 of them)
+must be clocked within 5% of the period, 55.6 ps, of the mean arrival of all ``clk`` registers at every corner.
+The tree stage first balances the gated branches towards that mean. It then looks at the port registers alone: a
+gate whose port registers are all early gets BUFx12 cells in front of its clock pin, a gate whose port registers
+are all late moves one buffer up the tree, and single registers left outside 30 ps at SS are moved the same way.
+
 A slice is busy while its capture or hold register is full, any of its heads is valid, any of its regions holds an
 entry, one of its own SRAM accesses is in flight, or a record write-back or a grant is pending. The other input of
 the queue pair is not woken by these accesses. A head stage receives the phase, the slot count and the taken mask
@@ -422,7 +428,8 @@ stage delay                     one phase per stage, setup at SS with 35 ps unce
 first-grant latency             at most 30 cycles from sleep (bench figure first_grant_cycles), 25 by design
 throughput                      one matching every 12 cycles (bench figure slot_cycles)
 idle and partial power          at most 15% and 40% of full-load standard-cell power
-IR drop                         3% at 1.25 times full load, so 2.4% at the workload's power
+IR drop                         3% at 1.25 times full load, so 2.4% at the workload's power, with the SRAMs at
+                                2.5 mW per 256x64 and 1.2 mW per 64x64 and no other SRAM power
 SLVT                            at most 25% of cells
 clock gating                    at least 92% of flops behind gates
 =============================== ================================================================================

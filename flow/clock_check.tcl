@@ -51,10 +51,12 @@ foreach port [get_ports {desc_* grant_* xbar_* out_bp* reg_*}] {
       if {$clock_pin ne "NULL" && $clock_pin ne ""} { lappend pins [get_full_name $clock_pin] }
     }
   } else {
+    # A path to an output starts at the register's output pin, so its clock pin is looked up by instance.
     foreach end [find_timing_paths -to $port -path_delay max -group_path_count 50 -endpoint_path_count 50] {
       set start [get_property $end startpoint]
       if {[$start is_top_level_port]} continue
-      lappend pins [get_full_name $start]
+      set clock_pin [sta::find_pin "[get_full_name [$start instance]]/CLK"]
+      if {$clock_pin ne "NULL" && $clock_pin ne ""} { lappend pins [get_full_name $clock_pin] }
     }
   }
   foreach pin $pins {

@@ -305,6 +305,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
   if {!$changes} break
 }
 
+# PORT REGISTERS
+proc refresh_parasitics {} { estimate_parasitics -placement }
+source flow/port_clocks.tcl
+
 # SRAM CLOCK TAPS
 # The SRAM inputs need 50 ps of hold, and their read paths have setup to spare, so each SRAM buffer moves to the
 # tree net nearest to it whose arrival puts the SRAM clock pins about 60 ps ahead of the mean of the registers.

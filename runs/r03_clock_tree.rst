@@ -109,5 +109,8 @@ F   balanced, early SRAM clocks    -0.8     n/a        -131      +53.5 ps       
 === ============================== ======== ========== ========= =================== ===================
 
 Hold is at the worst corner, which was SS for the scan inputs. The port registers pass at every corner, but with
-only 2 to 5 ps to spare on ``slice_enable[13]``. Not checked in these runs: the clock slews after the far-sink
+only 2 to 5 ps to spare on ``slice_enable[13]``. The check behind these figures read only the registers on input
+paths: for an output it looked up the path's start point, a register's QN pin, among the clock pins and never found
+it. The grant and crossbar registers were therefore left out until the check was corrected
+(runs/r09_clean_run_and_port_clocks.rst). Not checked in these runs: the clock slews after the far-sink
 grouping on a balanced tree.
