@@ -94,9 +94,10 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/floorplan.inputs
 pdn: $(FLOW_DIR)/2_pdn.odb
 $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/pdn.inputs
 	$(call stage,pdn)
-	python3 flow/power_sources.py $(FLOW_DIR)/power_sources.toml $(SIGNOFF_TOML) --check || true
+	python3 flow/power_sources.py $(FLOW_DIR)/power_sources.toml $(SIGNOFF_TOML) --check || { rm -f $@; exit 1; }
 
-# The sign-off configuration keeps the bump feed points inline, so a new outline needs them copied again.
+# The sign-off configuration keeps the bump feed points inline, so a new outline needs them copied again. The
+# power-grid stage fails, and leaves no database, while the committed points differ from the grid's.
 SIGNOFF_TOML = signoff/snowdon_mcs.toml
 power-sources: $(FLOW_DIR)/2_pdn.odb
 	python3 flow/power_sources.py $(FLOW_DIR)/power_sources.toml $(SIGNOFF_TOML)

@@ -94,90 +94,90 @@ workload = "test=workload"
 from_ns = "workload_start_ns"    # the bench's own window: descriptors flowing, after reset and initialisation
 to_ns = "workload_end_ns"
 sources.VDD = [
-  ["M9", 41.960, 108.360],
-  ["M9", 41.960, 102.960],
-  ["M9", 41.960, 97.560],
-  ["M9", 41.960, 92.160],
-  ["M9", 31.160, 108.360],
-  ["M9", 31.160, 102.960],
-  ["M9", 31.160, 97.560],
-  ["M9", 31.160, 92.160],
-  ["M9", 139.160, 108.360],
-  ["M9", 139.160, 102.960],
-  ["M9", 139.160, 97.560],
-  ["M9", 139.160, 92.160],
-  ["M9", 128.360, 108.360],
-  ["M9", 128.360, 102.960],
-  ["M9", 128.360, 97.560],
-  ["M9", 128.360, 92.160],
-  ["M9", 236.360, 108.360],
-  ["M9", 236.360, 102.960],
-  ["M9", 236.360, 97.560],
-  ["M9", 236.360, 92.160],
-  ["M9", 225.560, 108.360],
-  ["M9", 225.560, 102.960],
-  ["M9", 225.560, 97.560],
-  ["M9", 225.560, 92.160],
-  ["M9", 85.160, 60.560],
-  ["M9", 85.160, 49.760],
-  ["M9", 74.360, 60.560],
-  ["M9", 74.360, 49.760],
-  ["M9", 182.360, 60.560],
-  ["M9", 182.360, 49.760],
-  ["M9", 171.560, 60.560],
-  ["M9", 171.560, 49.760],
-  ["M9", 290.360, 60.560],
-  ["M9", 290.360, 49.760],
-  ["M9", 279.560, 60.560],
-  ["M9", 279.560, 49.760],
-  ["M9", 41.960, 6.560],
-  ["M9", 31.160, 6.560],
-  ["M9", 139.160, 6.560],
-  ["M9", 128.360, 6.560],
-  ["M9", 236.360, 6.560],
-  ["M9", 225.560, 6.560],
+  ["M9", 32.186, 108.360],
+  ["M9", 32.186, 102.960],
+  ["M9", 32.186, 97.560],
+  ["M9", 32.186, 92.160],
+  ["M9", 21.386, 108.360],
+  ["M9", 21.386, 102.960],
+  ["M9", 21.386, 97.560],
+  ["M9", 21.386, 92.160],
+  ["M9", 140.186, 108.360],
+  ["M9", 140.186, 102.960],
+  ["M9", 140.186, 97.560],
+  ["M9", 140.186, 92.160],
+  ["M9", 129.386, 108.360],
+  ["M9", 129.386, 102.960],
+  ["M9", 129.386, 97.560],
+  ["M9", 129.386, 92.160],
+  ["M9", 237.386, 108.360],
+  ["M9", 237.386, 102.960],
+  ["M9", 237.386, 97.560],
+  ["M9", 237.386, 92.160],
+  ["M9", 226.586, 108.360],
+  ["M9", 226.586, 102.960],
+  ["M9", 226.586, 97.560],
+  ["M9", 226.586, 92.160],
+  ["M9", 86.186, 60.560],
+  ["M9", 86.186, 49.760],
+  ["M9", 75.386, 60.560],
+  ["M9", 75.386, 49.760],
+  ["M9", 183.386, 60.560],
+  ["M9", 183.386, 49.760],
+  ["M9", 172.586, 60.560],
+  ["M9", 172.586, 49.760],
+  ["M9", 291.386, 60.560],
+  ["M9", 291.386, 49.760],
+  ["M9", 280.586, 60.560],
+  ["M9", 280.586, 49.760],
+  ["M9", 32.186, 6.560],
+  ["M9", 21.386, 6.560],
+  ["M9", 140.186, 6.560],
+  ["M9", 129.386, 6.560],
+  ["M9", 237.386, 6.560],
+  ["M9", 226.586, 6.560],
 ]
 sources.VSS = [
-  ["M9", 90.560, 111.160],
-  ["M9", 90.560, 105.760],
-  ["M9", 90.560, 100.360],
-  ["M9", 90.560, 94.960],
-  ["M9", 79.760, 111.160],
-  ["M9", 79.760, 105.760],
-  ["M9", 79.760, 100.360],
-  ["M9", 79.760, 94.960],
-  ["M9", 187.760, 111.160],
-  ["M9", 187.760, 105.760],
-  ["M9", 187.760, 100.360],
-  ["M9", 187.760, 94.960],
-  ["M9", 176.960, 111.160],
-  ["M9", 176.960, 105.760],
-  ["M9", 176.960, 100.360],
-  ["M9", 176.960, 94.960],
-  ["M9", 284.960, 111.160],
-  ["M9", 284.960, 105.760],
-  ["M9", 284.960, 100.360],
-  ["M9", 284.960, 94.960],
-  ["M9", 274.160, 111.160],
-  ["M9", 274.160, 105.760],
-  ["M9", 274.160, 100.360],
-  ["M9", 274.160, 94.960],
-  ["M9", 36.560, 58.160],
-  ["M9", 36.560, 47.360],
-  ["M9", 25.760, 58.160],
-  ["M9", 25.760, 47.360],
-  ["M9", 133.760, 58.160],
-  ["M9", 133.760, 47.360],
-  ["M9", 122.960, 58.160],
-  ["M9", 122.960, 47.360],
-  ["M9", 241.760, 58.160],
-  ["M9", 241.760, 47.360],
-  ["M9", 230.960, 58.160],
-  ["M9", 230.960, 47.360],
-  ["M9", 90.560, 4.160],
-  ["M9", 79.760, 4.160],
-  ["M9", 187.760, 4.160],
-  ["M9", 176.960, 4.160],
-  ["M9", 284.960, 4.160],
-  ["M9", 274.160, 4.160],
+  ["M9", 91.586, 111.160],
+  ["M9", 91.586, 105.760],
+  ["M9", 91.586, 100.360],
+  ["M9", 91.586, 94.960],
+  ["M9", 80.786, 111.160],
+  ["M9", 80.786, 105.760],
+  ["M9", 80.786, 100.360],
+  ["M9", 80.786, 94.960],
+  ["M9", 188.786, 111.160],
+  ["M9", 188.786, 105.760],
+  ["M9", 188.786, 100.360],
+  ["M9", 188.786, 94.960],
+  ["M9", 177.986, 111.160],
+  ["M9", 177.986, 105.760],
+  ["M9", 177.986, 100.360],
+  ["M9", 177.986, 94.960],
+  ["M9", 285.986, 111.160],
+  ["M9", 285.986, 105.760],
+  ["M9", 285.986, 100.360],
+  ["M9", 285.986, 94.960],
+  ["M9", 275.186, 111.160],
+  ["M9", 275.186, 105.760],
+  ["M9", 275.186, 100.360],
+  ["M9", 275.186, 94.960],
+  ["M9", 37.586, 58.160],
+  ["M9", 37.586, 47.360],
+  ["M9", 26.786, 58.160],
+  ["M9", 26.786, 47.360],
+  ["M9", 134.786, 58.160],
+  ["M9", 134.786, 47.360],
+  ["M9", 123.986, 58.160],
+  ["M9", 123.986, 47.360],
+  ["M9", 231.986, 58.160],
+  ["M9", 231.986, 47.360],
+  ["M9", 221.186, 58.160],
+  ["M9", 221.186, 47.360],
+  ["M9", 91.586, 4.160],
+  ["M9", 80.786, 4.160],
+  ["M9", 188.786, 4.160],
+  ["M9", 177.986, 4.160],
+  ["M9", 285.986, 4.160],
+  ["M9", 275.186, 4.160],
 ]
