@@ -305,10 +305,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
   if {!$changes} break
 }
 
-# PORT REGISTERS
-proc refresh_parasitics {} { estimate_parasitics -placement }
-source flow/port_clocks.tcl
-
 # SRAM CLOCK TAPS
 # The SRAM inputs need 50 ps of hold, and their read paths have setup to spare, so each SRAM buffer moves to the
 # tree net nearest to it whose arrival puts the SRAM clock pins about 60 ps ahead of the mean of the registers.
@@ -403,6 +399,12 @@ foreach net [$block getNets] {
   }
 }
 puts "$far_buffers buffers for far clock sinks"
+
+# PORT REGISTERS
+# Last of the tree's own steps, because the SRAM taps and the far-sink buffers move registers too.
+estimate_parasitics -placement
+proc refresh_parasitics {} { estimate_parasitics -placement }
+source flow/port_clocks.tcl
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE

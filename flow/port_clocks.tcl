@@ -9,6 +9,7 @@
 
 set port_bound 30.0             ;# ps at SS, leaving room for the routed tree and the faster corners
 set port_step 18.0              ;# ps at SS, one BUFx12 beside the gate (run K: 17 to 19 ps)
+set port_reach 40.0             ;# um, the farthest driver that a single register may move up to
 
 # Registers on port paths, found through the netlist: forward from the inputs and back from the outputs through
 # combinational cells. Scan controls are constants in func and stay out.
@@ -90,12 +91,20 @@ proc gates_above {iterm} {
 }
 
 # Moves a clock pin from its net to the input of the buffer that drives the net, and removes buffers that are left
-# without a load. Returns the new net, or "" where the driver is no buffer.
-proc move_up {clock_pin} {
+# without a load. Returns the new net, or "" where the driver is no buffer or the new driver is farther than reach
+# (in um).
+proc move_up {clock_pin {reach inf}} {
   set old [$clock_pin getNet]
   set driver [driver_of $old]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
   set upper [[$driver findITerm A] getNet]
+  set source [driver_of $upper]
+  if {$source eq ""} { return "" }
+  lassign [$source getLocation] source_x source_y
+  lassign [[$clock_pin getInst] getLocation] x y
+  if {abs($source_x - $x) + abs($source_y - $y) > $reach * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    return ""
+  }
   $clock_pin disconnect
   $clock_pin connect $upper
   while {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
@@ -225,9 +234,19 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     if {$skip} continue
     if {$offset > 0} {
-      set upper [move_up $clock_pin]
-      if {$upper eq ""} continue
-      puts [format "%s: %+.1f ps, clock pin moved up to %s" [$inst getName] $offset [$upper getName]]
+      # A single register stays near its driver, since a buffer far up the tree would bring back the slew that
+      # the far-sink buffers removed. Behind a far-sink buffer, the buffer moves up instead.
+      set upper [move_up $clock_pin $port_reach]
+      set moved [$inst getName]
+      if {$upper eq ""} {
+        set driver [driver_of [$clock_pin getNet]]
+        if {$driver eq "" || ![string match clock_far_* [$driver getName]] || [$driver getName] in $changed} continue
+        set upper [move_up [$driver findITerm A]]
+        set moved [$driver getName]
+        if {$upper eq ""} continue
+        lappend changed $moved
+      }
+      puts [format "%s: %+.1f ps, clock pin of %s moved up to %s" [$inst getName] $offset $moved [$upper getName]]
       incr raised
     } else {
       set count [expr {max(1, int(round(-0.75 * $offset / $port_step)))}]

@@ -49,6 +49,10 @@ typical corner (``make -f flow/flow.mk clock-check CLOCK_DB=4_cts.odb``, one ses
    typical  clock pin slew   35.6 ps at g_ingress[12].u_ingress/desc_ready$_SDFF_PP0_/CLK
    slow     clock pin slew   47.8 ps at g_residue_store[0].u_residue_store/u_sram/u_macro/rclk
 
+The port-register lines above cover the registers on input paths only. The check missed every output register
+until it was corrected (runs/r09_clean_run_and_port_clocks.rst), which is why sign-off found the grant registers
+of residue store 0 out of bound while the flow had passed.
+
 Global routing had no overflow. M7 is nearly unused and M4 carries a third of its capacity:
 
 .. code-block:: text
