@@ -33,4 +33,15 @@ L     50fc131      synthesis and floorplan of   n/a      n/a       n/a       n/a
                    the frozen RTL
 M     e666e31      frozen RTL, global route;    -0.00046 -0.00063  -0.041    0        n/a   92,610  12,945.0   r08_rtl_freeze
                    placement cells and area
+N     cc9dcae      make signoff from a clean    +0.0016  0.0       +0.003    0        0     110,995 14,770.5   r09_clean_run_and_port_clocks
+                   checkout; fails clocks, ir
+                   (stale feed points), slack
+                   (stale pending rows)
+O     cc9dcae      power and IR only, on run    n/a      n/a       n/a       n/a      n/a   n/a     n/a        r09_clean_run_and_port_clocks
+                   K's layout
+P     (not         port balancing on run K's    -0.097   -5.56     -0.068    n/a      n/a   n/a     n/a        r09_clean_run_and_port_clocks
+      committed)   routed tree; ECO stopped
+Q     8f8a338      clock tree with port         -0.00006 -0.0001   -0.089    n/a      n/a   n/a     n/a        r09_clean_run_and_port_clocks
+                   balancing, run M's
+                   placement
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

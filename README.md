@@ -8,45 +8,51 @@ The specification is doc/specification.rst, the port and register behaviour doc/
 
 ![layout](runs/layout.png)
 
-The picture is the routed layout of run K (runs/r06_first_full_pass.rst): the SRAM row along the north edge, the
-port pins along the south edge, the register port, clocks and scan on the west edge.
+The picture is the routed layout of run N (runs/r09_clean_run_and_port_clocks.rst): the SRAM row along the north
+edge, the port pins along the south edge, the register port, clocks and scan on the west edge.
 
-**Status: not signed off.** Run K took the trial RTL from an empty build folder through every stage, the ECO
-stage included, to GDS and the full `signoff run` in both modes at every corner: SIGNOFF FAIL on slack, clocks
-and ir, with 25 checks passed. Run J, the same routed design without the ECO stage, failed the same three
-checks with larger slack misses. The misses are listed in signoff/pending. The RTL is frozen at 50fc131
-(runs/r08_rtl_freeze.rst), one power change after the RTL of runs J and K; the frozen RTL has been placed and
-globally routed (run M: setup -0.46 ps, 0 overflow) but not yet detail-routed or signed off.
+**Status: not signed off.** Run N is `make signoff SIGNOFF_RECORD=--record` of the frozen RTL from a clean
+checkout at cc9dcae, on 10 threads, through every stage to GDS and the full `signoff run` in both modes at every
+corner, then the own checks. It was stopped once, two minutes into the ECO stage, and resumed by the same command
+from the saved routed database. Setup and hold are met at every corner in both modes. Sign-off gave SIGNOFF FAIL
+with 25 checks passed: port skew failed (110.0 ps against 55.6 ps), the IR check could not run because the
+committed bump feed points were those of the trial outline, and the two pending rows for slack had nothing left
+to hold. Run again on run N's layout with corrected feed points, the IR check passes (1.33% against 2.4%). Of
+the own checks only the partial-load power ratio failed. Fixes after run N: the feed points (171c811), and
+port-register balancing in the tree stage (37df0c2, 8f8a338), tried on run M's placement only.
 
 ## Targets and results
 
-Runs J and K are recorded in runs/r06_first_full_pass.rst: trial RTL of 0b4847a, flow scripts of ad274cd to
-5d8d3c9, 8 threads. Run J is the routed design without the ECO stage, run K the same design after it.
+Figures from run N (cc9dcae, 10 threads) unless the run column says otherwise. Run O is the power and IR check
+on run K's layout with the SRAM power views of cc9dcae. The IR figure of run N comes from the power and IR checks
+run again on run N's layout at 171c811, whose only change to sign-off's inputs is the corrected feed points.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | -6.1 ps, 45 endpoints (miss) | K |
-| hold at SS, TT and FF | slack >= 0 | -1.7 ps at FF, 1 endpoint (miss); -57.4 ps before the ECO | K, J |
-| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | K |
-| port registers within 5% of the mean arrival | 55.6 ps | 77.5 ps at SS, 217 of 1,765 (miss) | K |
-| clock slew at TT | 60 ps | 33.8 ps | J |
-| throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | bench |
-| first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | bench |
-| placed cells | about 50,000 | 112,365 at K = 3 (miss) | K |
-| SLVT share | at most 25% | 19.63% (own check, final netlist) | K |
-| scan chains | at most 500 flops | 32 chains, longest 371; shift simulation of every chain passes | K |
-| outline | 2.5:1 at 52% starting utilization | 313.200 x 125.280 um, 52.00% (frozen RTL: 311.850 x 124.740 um) | J, L |
-| flops behind clock gates | at least 92% | 99.25% | K |
-| idle and partial-load power | 15% and 40% of full load | 11.6% and 57.4% (partial misses), routed netlist with its parasitics | K |
-| SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | bench |
-| no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | K |
-| static IR drop | 2.4% at the workload's power | 4.17% VDD, 4.37% VSS (miss; SRAM power overstated, see pending) | J, K |
-| DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | J, K |
-| equivalence, gate-level simulation, crossings | sign-off | pass | J, K |
-| mutants and coverage | sign-off bars | 26 of 30 and 19 of 20; lines 100%, branches 99.5% | J |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +1.6 ps (met) | N |
+| hold at SS, TT and FF | slack >= 0 | +3.0 ps at FF (met) | N |
+| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | N |
+| port registers within 5% of the mean arrival | 55.6 ps | 110.0 ps at SS, 62 of 1,768 (miss) | N |
+| clock slew at TT | 60 ps | 47.5 ps | N |
+| throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | N |
+| first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | N |
+| placed cells | about 50,000 | 110,995 at K = 3 (miss) | N |
+| SLVT share | at most 25% | 19.71% (own check, final netlist) | N |
+| scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | N |
+| outline | 2.5:1 at 52% starting utilization | 311.850 x 124.740 um, 52.00% | N |
+| flops behind clock gates | at least 92% | 99.25% | N |
+| idle and partial-load power | 15% and 40% of full load | 9.6% and 53.8% (partial misses), routed netlist with its parasitics | N |
+| SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | N |
+| no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | N |
+| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.33% VSS at 35.6 mW (SRAMs 24.8 mW) | N, checked again at 171c811 |
+| DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | N |
+| equivalence, gate-level simulation, crossings | sign-off | pass | N |
+| mutants and coverage | sign-off bars | pass; lines 100%, branches 99.5% | N |
 
 The SRAM views are typical only, so the IR drop, the total power and the timing of SRAM paths are estimates. The
-power ratios are of standard-cell power alone.
+power ratios are of standard-cell power alone. For power and IR analysis sign-off reads copies of the SRAM views
+without their own power data, so that the SRAMs count at the requirements' 2.5 mW and 1.2 mW each
+(flow/sram_power_views.py).
 
 ## RTL freeze
 
@@ -59,29 +65,28 @@ need a reason from a report, a review or a failing test.
 
 Closed:
 
-- Specification, interface and design review table (doc/). R-1 to R-11 and R-13 to R-17 pass; R-12 (IR drop)
-  fails and is listed.
+- Specification, interface and design review table (doc/). R-1 to R-17 pass; R-12 (IR drop) on run N's layout
+  with the corrected feed points.
 - Reference model (model/) and 15 directed cases (tests/cases, `make cases`).
 - RTL at full size, K = 3, frozen; the self-checking bench with 12 runs, coverage (lines 100%, branches 99.5%) and
   mutants, all in CI.
 - Every stage as a scripted step that saves its database: synthesis, floorplan, power grid, scan swap, global
-  placement, scan stitching, placement, clock tree, global route with hold repair, detailed route, ECO, final
-  (fill, netlist, parasitics, picture) and GDS; `make -f flow/flow.mk handoff` writes the abstract LEF, a Liberty
-  model a corner and the pin order.
-- `make signoff` runs the sign-off command and the project's own checks, and fails if either fails.
+  placement, scan stitching, placement, clock tree with port-register balancing, global route with hold repair,
+  detailed route, ECO, final (fill, netlist, parasitics, picture) and GDS; `make -f flow/flow.mk handoff` writes
+  the abstract LEF, a Liberty model a corner and the pin order.
+- `make signoff` runs the sign-off command and the project's own checks, and fails if either fails. Run N ran it
+  from a clean checkout of the frozen RTL to a complete verdict.
+- Setup and hold at every corner in both modes (run N).
 
 Open (signoff/pending):
 
-- Setup and hold after the ECO's detailed route: a few picoseconds on 46 endpoints; a second ECO round has not run.
-- Port-register skew on the routed clock tree (78 ps at SS against 55.6 ps); the tree is balanced on estimated
-  clock wires only.
-- Static IR drop (4.2% and 4.4% against 2.4%). Sign-off adds the locked SRAM power to the SRAM views' own
-  Liberty power, which overstates the SRAM power 2.6 times against the requirements; the grid has not yet been
-  changed for the drop.
-- Partial-load power ratio (57.4% against 40%). The power change in the frozen RTL is measured at synthesis only,
-  and no RTL change found so far reaches 40% with four line-rate inputs at fanout 8 (runs/r07_power_study.rst).
-- Size: 112,365 placed cells against about 50,000, at the smallest allowed K.
-- The frozen RTL has not been detail-routed or signed off.
+- Port-register skew: 110.0 ps at SS in run N, the matcher's backpressure registers early. The tree stage now
+  balances the port registers (worst +32.3 ps at any corner with placement parasitics, run Q); a full run with it
+  has not been made. An attempt to balance them again on the routed tree (run P) upset setup and stopped the ECO
+  stage, and is not in the flow.
+- Partial-load power ratio (53.8% against 40%). The idle ratio meets its limit. No RTL change found so far reaches
+  40% with four line-rate inputs at fanout 8 (runs/r07_power_study.rst).
+- Size: 110,995 placed cells against about 50,000, at the smallest allowed K.
 
 ## Use
 
@@ -102,9 +107,10 @@ check, and ends with a line `N passed, N failed` (about 23 minutes on 6 threads)
 | `make other-k` | the bench and model cases at K = 4, 5 and 6 |
 
 build/ may be a link to a cache folder; every result is rebuilt from the committed files. runs/signoff.csv is
-written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds run K's figures. `make signoff` takes
-about three hours on 8 threads (detailed route and the ECO's second detailed route about 50 minutes each, the
-sign-off run about an hour).
+written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds run N's figures. `make signoff`
+took 3 hours 16 minutes in run N on 10 threads: 41 minutes to global route, 34 for detailed route, 41 for the ECO
+stage with its second detailed route, 5 for the final stage and GDS, 55 for the sign-off run and 19 for the own
+checks.
 
 ## Tools
 
