@@ -65,8 +65,8 @@ need a reason from a report, a review or a failing test.
 
 Closed:
 
-- Specification, interface and design review table (doc/). R-1 to R-17 pass; R-12 (IR drop) on run N's layout
-  with the corrected feed points.
+- Specification, interface and design review table (doc/). The covering test or run of each of R-1 to R-17
+  passes, R-12 (IR drop) on run N's layout with the corrected feed points. The size behind R-11 stays open.
 - Reference model (model/) and 15 directed cases (tests/cases, `make cases`).
 - RTL at full size, K = 3, frozen; the self-checking bench with 12 runs, coverage (lines 100%, branches 99.5%) and
   mutants, all in CI.
