@@ -177,3 +177,19 @@ In a single session the edits also left the estimator with pending nets, and ``r
 ``[ERROR EST-0104] inconsistent parasitics state``, which is why run P split the step into its own stage. The
 routed balancing is not in the flow. Whether the tree stage's balancing holds after routing is for the next run
 to show.
+
+Hand-off views of run N
+-----------------------
+
+The hand-off recipe of ``flow/flow.mk`` was run on run N's final database (2 threads, one OpenROAD session a
+corner). It wrote the abstract LEF, one Liberty model a corner, the pin order, the GDS, netlist, SPEF and both
+SDC files. The corners stay apart in the models, for example the clock-to-output arc of ``grant_valid[0]`` at its
+smallest load:
+
+=========== ==========
+model       delay
+=========== ==========
+slow        832.1 ps
+typical     610.8 ps
+fast        484.5 ps
+=========== ==========
