@@ -181,8 +181,9 @@ to show.
 Hand-off views of run N
 -----------------------
 
-The hand-off recipe of ``flow/flow.mk`` was run on run N's final database (2 threads, one OpenROAD session a
-corner). It wrote the abstract LEF, one Liberty model a corner, the pin order, the GDS, netlist, SPEF and both
+The commands of the ``handoff`` target were run on run N's final database without the target's prerequisites,
+since the checkout had moved on to the tree-stage change and make would have rebuilt the design (2 threads, one
+OpenROAD session a corner). They wrote the abstract LEF, one Liberty model a corner, the pin order, the GDS, netlist, SPEF and both
 SDC files. The corners stay apart in the models, for example the clock-to-output arc of ``grant_valid[0]`` at its
 smallest load:
 
