@@ -1,5 +1,5 @@
-Clean run, SRAM power for IR, port-register clocks
-===================================================
+Clean runs, SRAM power for IR, port-register clocks
+====================================================
 
 Run N is the first ``make signoff SIGNOFF_RECORD=--record`` of the frozen RTL from a clean checkout, at cc9dcae,
 on 10 threads, in a fresh clone with an empty build folder. It was stopped once, at 19:07 two minutes into the
@@ -194,3 +194,43 @@ slow        832.1 ps
 typical     610.8 ps
 fast        484.5 ps
 =========== ==========
+
+Run R: an uninterrupted clean run with the fixes
+------------------------------------------------
+
+Run R is ``make signoff SIGNOFF_RECORD=--record`` from a fresh clone at 647f84d, on 12 threads, with an empty
+build folder and no stop. It carries the corrected feed points and the tree-stage balancing of the port
+registers, and its pending list held the port-skew row of run N. Synthesis to the tree took 33 minutes, global
+route 13, detailed route 32, the ECO stage 38, the final stage and GDS 4, the sign-off run 55.
+
+=================== ========= ========= ========= =============================================
+stage               setup WNS setup TNS hold WNS  notes
+=================== ========= ========= ========= =============================================
+clock tree          -0.06 ps  -0.10 ps  -89.5 ps  port registers -15.2 to +27.6 ps at SS (as run Q)
+global route        +0.18 ps  0         -41.6 ps  0 overflow
+detailed route      n/a       n/a       n/a       0 router markers
+ECO, before repair  -33.7 ps  -597 ps   -35.4 ps  extracted; 131 setup endpoints, 585 hold buffers
+final               +6.9 ps   0         +4.0 ps   extracted; 110,560 cells, 14,739.9 um2
+=================== ========= ========= ========= =============================================
+
+.. code-block:: text
+
+   pass port_skew/func/SS/clk 0.045219 ns (at most 0.05555), g_ingress[8].u_ingress/capture_full$_SDFF_PP0_/CLK
+        at 0.6649, mean 0.6196; 0 of 1768 port registers over
+   pass port_skew/func/TT/clk 0.030179 ns (at most 0.05555), ... 0 of 1768 port registers over
+   pass port_skew/func/FF/clk 0.028842 ns (at most 0.05555), slice_enable[4]$_DFF_P_/CLK ... 0 of 1768 over
+   pass slew/func/TT 49.151 ps (at most 60), g_residue_store[3].u_residue_store/read_data[26]$_DFF_P_/CLK
+   fail pending/port_skew/*: nothing fails under the pending row snowdon_mcs:clocks:port_skew/*: remove the row
+   pass drop/VDD 1.2034 % (at most 2.4)
+   pass drop/VSS 1.3287 % (at most 2.4)
+   SIGNOFF FAIL snowdon_mcs (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+Every check passed in both modes at every corner: setup +6.9 ps at SS, hold +3.8 ps at FF, port skew 45.2 ps at
+SS against 55.6 ps, clock slew 49.2 ps at TT, IR drop 1.33%, DRC and LVS clean. The verdict is FAIL only because
+the port-skew row of run N was still pending and had nothing left to hold; the row is now removed. No sign-off
+run has been made since with the shorter list, so the design is not signed off by the command yet.
+
+The own checks of run R passed the four-state runs, scan structure and shift (32 chains, longest 372, 0
+mismatches), clock gating (99.25%), SLVT share (19.78%) and outline. Its power-ratio check was still running when
+this record was written; run N's figures (idle 9.6%, partial 53.8%) stand for it.

@@ -44,4 +44,8 @@ P     (not         port balancing on run K's    -0.097   -5.56     -0.068    n/a
 Q     8f8a338      clock tree with port         -0.00006 -0.0001   -0.089    n/a      n/a   n/a     n/a        r09_clean_run_and_port_clocks
                    balancing, run M's
                    placement
+R     647f84d      make signoff from a clean    +0.0069  0.0       +0.004    0        0     110,560 14,739.9   r09_clean_run_and_port_clocks
+                   checkout, uninterrupted;
+                   fails only on the stale
+                   port-skew pending row
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

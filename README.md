@@ -8,51 +8,47 @@ The specification is doc/specification.rst, the port and register behaviour doc/
 
 ![layout](runs/layout.png)
 
-The picture is the routed layout of run N (runs/r09_clean_run_and_port_clocks.rst): the SRAM row along the north
+The picture is the routed layout of run R (runs/r09_clean_run_and_port_clocks.rst): the SRAM row along the north
 edge, the port pins along the south edge, the register port, clocks and scan on the west edge.
 
-**Status: not signed off.** Run N is `make signoff SIGNOFF_RECORD=--record` of the frozen RTL from a clean
-checkout at cc9dcae, on 10 threads, through every stage to GDS and the full `signoff run` in both modes at every
-corner, then the own checks. It was stopped once, two minutes into the ECO stage, and resumed by the same command
-from the saved routed database. Setup and hold are met at every corner in both modes. Sign-off gave SIGNOFF FAIL
-with 25 checks passed: port skew failed (110.0 ps against 55.6 ps), the IR check could not run because the
-committed bump feed points were those of the trial outline, and the two pending rows for slack had nothing left
-to hold. Run again on run N's layout with corrected feed points, the IR check passes (1.33% against 2.4%). Of
-the own checks only the partial-load power ratio failed. Fixes after run N: the feed points (171c811), and
-port-register balancing in the tree stage (37df0c2, 8f8a338), tried on run M's placement only.
+**Status: not signed off.** Run R is `make signoff SIGNOFF_RECORD=--record` of the frozen RTL from a clean
+checkout at 647f84d, on 12 threads, uninterrupted, through every stage to GDS and the full `signoff run` in both
+modes at every corner, then the own checks. Every sign-off check passed, port skew included, and the verdict was
+SIGNOFF FAIL with 27 checks passed only because the port-skew row of the earlier run N was still pending with
+nothing left to hold. The row is removed; no sign-off run has been made since. The own checks fail on the
+partial-load power ratio, and the placed-cell count is about twice the planned figure (signoff/pending).
 
 ## Targets and results
 
-Figures from run N (cc9dcae, 10 threads) unless the run column says otherwise. Run O is the power and IR check
-on run K's layout with the SRAM power views of cc9dcae. The IR figure of run N comes from the power and IR checks
-run again on run N's layout at 171c811, whose only change to sign-off's inputs is the corrected feed points.
+Figures from run R (647f84d, 12 threads) unless the run column says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +1.6 ps (met) | N |
-| hold at SS, TT and FF | slack >= 0 | +3.0 ps at FF (met) | N |
-| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | N |
-| port registers within 5% of the mean arrival | 55.6 ps | 110.0 ps at SS, 62 of 1,768 (miss) | N |
-| clock slew at TT | 60 ps | 47.5 ps | N |
-| throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | N |
-| first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | N |
-| placed cells | about 50,000 | 110,995 at K = 3 (miss) | N |
-| SLVT share | at most 25% | 19.71% (own check, final netlist) | N |
-| scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | N |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +6.9 ps (met) | R |
+| hold at SS, TT and FF | slack >= 0 | +3.8 ps at FF (met) | R |
+| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | R |
+| port registers within 5% of the mean arrival | 55.6 ps | 45.2 ps at SS, 30.2 ps at TT, 28.8 ps at FF (met) | R |
+| clock slew at TT | 60 ps | 49.2 ps | R |
+| throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | R |
+| first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | R |
+| placed cells | about 50,000 | 110,560 at K = 3 (miss) | R |
+| SLVT share | at most 25% | 19.78% (own check, final netlist) | R |
+| scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | R |
 | outline | 2.5:1 at 52% starting utilization | 311.850 x 124.740 um, 52.00% | N |
-| flops behind clock gates | at least 92% | 99.25% | N |
+| flops behind clock gates | at least 92% | 99.25% | R |
 | idle and partial-load power | 15% and 40% of full load | 9.6% and 53.8% (partial misses), routed netlist with its parasitics | N |
-| SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | N |
-| no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | N |
-| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.33% VSS at 35.6 mW (SRAMs 24.8 mW) | N, checked again at 171c811 |
-| DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | N |
-| equivalence, gate-level simulation, crossings | sign-off | pass | N |
-| mutants and coverage | sign-off bars | pass; lines 100%, branches 99.5% | N |
+| SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | R |
+| no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | R |
+| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.33% VSS at 35.7 mW (SRAMs 24.8 mW) | R |
+| DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | R |
+| equivalence, gate-level simulation, crossings | sign-off | pass | R |
+| mutants and coverage | sign-off bars | pass; lines 100%, branches 99.5% | R |
 
 The SRAM views are typical only, so the IR drop, the total power and the timing of SRAM paths are estimates. The
 power ratios are of standard-cell power alone. For power and IR analysis sign-off reads copies of the SRAM views
 without their own power data, so that the SRAMs count at the requirements' 2.5 mW and 1.2 mW each
-(flow/sram_power_views.py).
+(flow/sram_power_views.py). Run N, the first clean run (cc9dcae), met setup and hold but failed port skew at
+110.0 ps, and its IR check could not run on stale bump feed points. Both were fixed before run R.
 
 ## RTL freeze
 
@@ -66,7 +62,7 @@ need a reason from a report, a review or a failing test.
 Closed:
 
 - Specification, interface and design review table (doc/). The covering test or run of each of R-1 to R-17
-  passes, R-12 (IR drop) on run N's layout with the corrected feed points. The size behind R-11 stays open.
+  passes, R-12 (IR drop) in run R. The size behind R-11 stays open.
 - Reference model (model/) and 15 directed cases (tests/cases, `make cases`).
 - RTL at full size, K = 3, frozen; the self-checking bench with 12 runs, coverage (lines 100%, branches 99.5%) and
   mutants, all in CI.
@@ -74,19 +70,16 @@ Closed:
   placement, scan stitching, placement, clock tree with port-register balancing, global route with hold repair,
   detailed route, ECO, final (fill, netlist, parasitics, picture) and GDS; `make -f flow/flow.mk handoff` writes
   the abstract LEF, a Liberty model a corner and the pin order.
-- `make signoff` runs the sign-off command and the project's own checks, and fails if either fails. Run N ran it
-  from a clean checkout of the frozen RTL to a complete verdict.
-- Setup and hold at every corner in both modes (run N).
+- `make signoff` runs the sign-off command and the project's own checks, and fails if either fails. Runs N and R
+  ran it from clean checkouts of the frozen RTL to complete verdicts, run R without a stop.
+- Setup, hold, port skew, clock slew and IR drop at every corner in both modes (run R).
 
 Open (signoff/pending):
 
-- Port-register skew: 110.0 ps at SS in run N, the matcher's backpressure registers early. The tree stage now
-  balances the port registers (worst +32.3 ps at any corner with placement parasitics, run Q); a full run with it
-  has not been made. An attempt to balance them again on the routed tree (run P) upset setup and stopped the ECO
-  stage, and is not in the flow.
-- Partial-load power ratio (53.8% against 40%). The idle ratio meets its limit. No RTL change found so far reaches
-  40% with four line-rate inputs at fanout 8 (runs/r07_power_study.rst).
-- Size: 110,995 placed cells against about 50,000, at the smallest allowed K.
+- A sign-off run with the shortened pending list, which should then give SIGNOFF OPEN.
+- Partial-load power ratio (53.8% against 40% in run N). The idle ratio meets its limit. No RTL change found so far reaches 40%
+  with four line-rate inputs at fanout 8 (runs/r07_power_study.rst).
+- Size: 110,560 placed cells against about 50,000, at the smallest allowed K.
 
 ## Use
 
@@ -107,10 +100,10 @@ check, and ends with a line `N passed, N failed` (about 23 minutes on 6 threads)
 | `make other-k` | the bench and model cases at K = 4, 5 and 6 |
 
 build/ may be a link to a cache folder; every result is rebuilt from the committed files. runs/signoff.csv is
-written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds run N's figures. `make signoff`
-took 3 hours 16 minutes in run N on 10 threads: 41 minutes to global route, 34 for detailed route, 41 for the ECO
-stage with its second detailed route, 5 for the final stage and GDS, 55 for the sign-off run and 19 for the own
-checks.
+written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds run R's figures. `make signoff`
+took about 3 hours 15 minutes in run R on 12 threads: 46 minutes to global route, 32 for detailed route, 38 for the
+ECO stage with its second detailed route, 4 for the final stage and GDS, 55 for the sign-off run and about 20 for
+the own checks.
 
 ## Tools
 
