@@ -232,5 +232,9 @@ the port-skew row of run N was still pending and had nothing left to hold; the r
 run has been made since with the shorter list, so the design is not signed off by the command yet.
 
 The own checks of run R passed the four-state runs, scan structure and shift (32 chains, longest 372, 0
-mismatches), clock gating (99.25%), SLVT share (19.78%) and outline. Its power-ratio check was still running when
-this record was written; run N's figures (idle 9.6%, partial 53.8%) stand for it.
+mismatches), clock gating (99.25%), SLVT share (19.78%) and outline, and failed the power ratios:
+
+.. code-block:: text
+
+   FAIL power_ratios: idle 9.5% (limit 15%), partial 54.1% (limit 40%) of full-load standard-cell power 10.84 mW
+   own checks: 1 of 8 failed

@@ -36,7 +36,7 @@ Figures from run R (647f84d, 12 threads) unless the run column says otherwise.
 | scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | R |
 | outline | 2.5:1 at 52% starting utilization | 311.850 x 124.740 um, 52.00% | N |
 | flops behind clock gates | at least 92% | 99.25% | R |
-| idle and partial-load power | 15% and 40% of full load | 9.6% and 53.8% (partial misses), routed netlist with its parasitics | N |
+| idle and partial-load power | 15% and 40% of full load | 9.5% and 54.1% (partial misses), routed netlist with its parasitics | R |
 | SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | R |
 | no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | R |
 | static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.33% VSS at 35.7 mW (SRAMs 24.8 mW) | R |
@@ -77,7 +77,7 @@ Closed:
 Open (signoff/pending):
 
 - A sign-off run with the shortened pending list, which should then give SIGNOFF OPEN.
-- Partial-load power ratio (53.8% against 40% in run N). The idle ratio meets its limit. No RTL change found so far reaches 40%
+- Partial-load power ratio (54.1% against 40% in run R). The idle ratio meets its limit. No RTL change found so far reaches 40%
   with four line-rate inputs at fanout 8 (runs/r07_power_study.rst).
 - Size: 110,560 placed cells against about 50,000, at the smallest allowed K.
 
@@ -101,8 +101,8 @@ check, and ends with a line `N passed, N failed` (about 23 minutes on 6 threads)
 
 build/ may be a link to a cache folder; every result is rebuilt from the committed files. runs/signoff.csv is
 written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds run R's figures. `make signoff`
-took about 3 hours 15 minutes in run R on 12 threads: 46 minutes to global route, 32 for detailed route, 38 for the
-ECO stage with its second detailed route, 4 for the final stage and GDS, 55 for the sign-off run and about 20 for
+took 3 hours 12 minutes in run R on 12 threads: 46 minutes to global route, 32 for detailed route, 38 for the
+ECO stage with its second detailed route, 4 for the final stage and GDS, 55 for the sign-off run and 17 for
 the own checks.
 
 ## Tools
