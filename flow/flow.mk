@@ -23,7 +23,7 @@ RTL = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".jo
 SDC = constraints/func.sdc constraints/flow.sdc
 
 .PHONY: synth synth-trial floorplan pdn power-sources scan global_place stitch place cts global_route route final \
-  gds eco handoff sram-power-views signoff clock-check check-floorplan check-floorplan-bad clean-flow FORCE
+  gds eco handoff handoff-reports sram-power-views signoff clock-check check-floorplan check-floorplan-bad clean-flow FORCE
 
 # CONTENT STAMPS
 # Each stage depends on build/flow/STAGE.inputs, the sha256 sums of the files that it reads. The stamp is rewritten
@@ -185,17 +185,33 @@ $(SRAM_POWER_VIEWS) &: flow/sram_power_views.py $(SRAM_LIBS)
 
 # SIGN-OFF
 # Builds whatever is out of date through the GDS, then runs every check in both modes and at every corner, and the
-# project's own checks on the final database, its netlist and parasitics. Both always run; make fails if either
-# failed. SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, to be committed after a change
-# that moves them.
+# project's own checks on the final database, its netlist and parasitics, and writes the hand-off views with the
+# power and IR reports. Every step always runs; make fails if any failed. SIGNOFF_RECORD=--record writes the run's
+# figures to runs/signoff.csv, to be committed after a change that moves them.
 SIGNOFF_RECORD ?=
+SIGNOFF_OUT = build/signoff/snowdon_mcs
 signoff: $(FLOW_DIR)/final.gds $(SRAM_POWER_VIEWS)
 	status=0; \
 	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk own-checks CHECKS_STAGE=final \
 	  CHECKS_SPEF=$(FLOW_DIR)/final.spef CHECKS_THREADS=$(NUM_CORES) 2>&1 | tee $(LOGS)/own_checks.log || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk handoff-reports NUM_CORES=$(NUM_CORES) > $(LOGS)/handoff.log 2>&1 \
+	  || { status=1; echo "FAIL handoff: see $(LOGS)/handoff.log"; }; \
 	tail -n 1 $(LOGS)/signoff.log; tail -n 1 $(LOGS)/own_checks.log; \
 	exit $$status
+
+# The power and IR reports of the last sign-off run and the own power-ratio check go with the views.
+handoff-reports: handoff
+	mkdir -p $(HANDOFF)/reports
+	cp $(SIGNOFF_OUT)/report.json $(HANDOFF)/reports/signoff_report.json
+	cp $(SIGNOFF_OUT)/power/instances.tsv $(HANDOFF)/reports/power_instances.tsv
+	for rail in VDD VSS; do \
+	  cp $(SIGNOFF_OUT)/ir/$$rail.log $(HANDOFF)/reports/ir_$$rail.log; \
+	  cp $(SIGNOFF_OUT)/ir/$$rail.voltage.csv $(HANDOFF)/reports/ir_$$rail.voltage.csv; \
+	done
+	cp build/checks/power/power.log $(HANDOFF)/reports/power_ratios.log
+	for run in idle partial workload; do cp build/checks/power/power_$$run.txt $(HANDOFF)/reports/; done
+	ls -l $(HANDOFF)/reports
 
 # PORT REGISTERS AND CLOCK SLEW
 # One session a corner, as sign-off reads them.
