@@ -69,3 +69,35 @@ still gives 25 cycles.
 
 Not done: placement, timing and the power ratios of the changed RTL after layout. The figures above are
 estimates at synthesis.
+
+After layout: the clock network by gate
+---------------------------------------
+
+Run R's routed netlist with its parasitics gave idle 9.5% and partial 54.1% of 10.84 mW (own check
+``power-ratios``, typical corner). To see what holds the partial figure there, we read the power of every
+instance from OpenSTA with the same three activity files, walked the clock network from the ``clk`` port, and
+gave each buffer, gate and flop the nearest clock gate above it. The scripts were run by hand and are not kept.
+
+============================================ ====== ========= ========= =========
+part of the clock network                    cells  partial   full load ratio
+============================================ ====== ========= ========= =========
+buffers ahead of the root gate                   45 0.352 mW  0.352 mW  100%
+buffers between the root and the unit gates     220 1.861 mW  1.861 mW  100%
+buffers below the slice gates                   372 0.604 mW  2.722 mW   22%
+buffers below the other gates                 2,816 0.454 mW  0.889 mW   51%
+flops and clock gates, all domains           11,865 0.887 mW  1.772 mW   50%
+============================================ ====== ========= ========= =========
+
+- The tree between the root gate and the gates of the units holds 220 cells, 218 of them BUFx12 (114 delay
+  buffers from the tree builder, which balance the gated branches, 50 port-register trim buffers, 16 port taps
+  and 12 SRAM taps), and runs whenever any input is busy. It is 32% of the partial figure.
+- The units whose work follows the copies served stay near full load: the matcher at 63%, the queue pairs at
+  70% and the residue stores at 76% of their full-load power. Four line-rate inputs at fanout 8 ask for 20.8
+  copies a slot, more than the 16 outputs can take, while the full-load run serves 15.4 copies a slot. The
+  bench's partial run served 5,155 copies from 651 descriptors.
+- Even with no power at all in the 265 buffers above the unit gates, the partial ratio would be
+  (5.859 - 2.213) / (10.836 - 2.213) = 42.3%, and with no leakage either, 39%.
+
+Two different RTL attempts (prototypes A and B, B landed) missed 40%, and the bound above shows that no change
+to the clock distribution alone can reach it. The partial-load target therefore stays open in signoff/pending
+with run R's figure, and we made no further attempt.

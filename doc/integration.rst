@@ -1,0 +1,100 @@
+Snowdon-MCS integration notes
+=============================
+
+``snowdon_mcs`` is hardened as one flat block with its own clock trees and its own power grid up to M9. The top
+places it with its long south edge against the buffer manager and feeds it from bumps directly above it. These
+notes give what the top needs beyond the port behaviour of the interface note. Figures are from run R
+(runs/r09_clean_run_and_port_clocks.rst), the last complete sign-off run; the block is not signed off (README).
+
+Hand-off views
+--------------
+
+``make signoff`` writes the views into build/flow/handoff/ after the sign-off run and the own checks.
+``make -f flow/flow.mk handoff-reports`` writes them again from an existing final database and sign-off run.
+
+============================== ==================================================================================
+file                           contents
+============================== ==================================================================================
+final.gds                      layout; the 12 SRAMs are empty cells, because the kit's SRAM views have no layout
+snowdon_mcs.lef                abstract: outline, signal pins, VDD and VSS, obstructions on every used layer
+snowdon_mcs_slow.lib           timing model at SS, 0.63 V, 100 C
+snowdon_mcs_typical.lib        timing model at TT, 0.70 V, 25 C
+snowdon_mcs_fast.lib           timing model at FF, 0.77 V, 0 C
+final.v, final.spef            netlist with scan, and its extracted parasitics
+func.sdc, shift.sdc            the block's constraints for the two modes
+func_model_CORNER.sdc          the constraints each model was written from
+pin_order.txt                  every pin with its edge, layer and centre
+reports/                       sign-off report, power per instance, IR logs and voltage maps, power-ratio runs
+============================== ==================================================================================
+
+Each model is written in an OpenROAD session with only its own corner loaded, so the fast model carries fast
+delays (``grant_valid[0]`` clock-to-output at the smallest load: 794, 583 and 463 ps at SS, TT and FF). The
+models are written from the functional constraints without ``set_driving_cell``, because the top's own driver
+would otherwise be counted twice.
+
+Clocks
+------
+
+``clk`` and ``clk_reg`` enter on the west edge and drive the block's own trees. The models carry the insertion
+delay in their arcs, so the top balances its tree to the block's clock pins.
+
+============ ======== ======== ========
+clock        SS       TT       FF
+============ ======== ======== ========
+clk          620 ps   455 ps   364 ps
+clk_reg      153 ps   110 ps    86 ps
+============ ======== ======== ========
+
+The table gives the mean arrival at the block's registers. Port budgets count from that mean, and every port
+register lies within 45.2 ps of it at SS (the specification's limit is 55.6 ps). The timing of the SRAM paths
+rests on the kit's typical-only SRAM views with a 10% derate, so it is an estimate.
+
+Pins and layers
+---------------
+
+- South edge: 1,696 pins on M5 and M7 in the buffer manager's order, per port from west to east: descriptor,
+  grant, backpressure, crossbar select. Each port takes about 19.5 um of the edge.
+- West edge: register port, clocks, resets, ``scan_en``, ``test_mode`` and the 32 scan chains, on M4 and M6.
+- The block routes signals on M1 to M7 and its grid on M1, M2 and M5 to M9. The top routes no signal over it.
+- The ports are timed with a BUFx4_ASAP7_75t_R driver and a 5 fF load, as for the abutted buffer manager.
+
+Power
+-----
+
+VDD and VSS form one domain. The grid ends in an M8 and M9 mesh, and bumps on a 50 um grid stand over the die,
+VDD and VSS alternating, with one row along the middle of the SRAM row (18 bumps, listed in
+build/flow/reports/bumps.txt). Each bump's 20 um pad feeds the mesh where its net's M9 straps cross the M8 straps
+under it, and sign-off uses exactly those crossings as its sources.
+
+============================== ===================================================================
+item                           run R, typical corner, workload activity
+============================== ===================================================================
+total power                    35.7 mW (estimate)
+SRAMs                          24.8 mW, from the requirements' 2.5 mW and 1.2 mW an SRAM (estimate)
+standard cells                 10.84 mW
+static IR drop                 1.20% on VDD, 1.33% on VSS (estimate)
+============================== ===================================================================
+
+Scaled to 1.25 times full-load power, the block's own drop is about 1.66%, against the specification's 3%. Drops
+of the levels add, so the bumps, the package and anything between them and the block's pads have at most the
+remaining 1.3% at that power.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` must be 0 in functional operation. In mode ``shift`` both clocks run at 100 MHz and
+the scan ports are timed with 30% of the period each way for the tester. The 32 chains hold 31 chains of ``clk``
+flops (372 flops each, the last 359) and one of the 66 ``clk_reg`` flops. Each SDFHx1 passes its bit inverted,
+so a bit leaves a chain inverted when the chain has an odd number of inversions: in run R only chain 30
+(build/checks/scan/chains.txt lists every chain). The four synchronizer first stages and the four reset
+synchronizer flops are not scanned.
+
+Known limits
+------------
+
+- The partial-load power ratio is 54.1% against the specification's 40%, and the placed-cell count is about twice
+  the planned figure (README).
+- OpenROAD's SPEF writer leaves the slash unescaped in the names of four clock-gate copies that timing repair
+  made (``clone_1_g_slice_gate[12].u_slice_gate/u_icg`` to ``[15]``), so OpenSTA reports STA-1650 for their pins
+  when it reads final.spef, and those pins lose their wire connection. Sign-off extracts its own parasitics and is
+  not affected.

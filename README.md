@@ -4,7 +4,8 @@ Snowdon-MCS is the multicast cell scheduler of one fabric plane of a 16-port swi
 descriptors in fanout-class queues in a descriptor SRAM, and every 12-cycle slot the block scores all queue heads,
 matches inputs to outputs in two weighted iterations with fanout splitting, and issues one grant per input and one
 crossbar select per output. It is one flat block in ASAP7 at 900 MHz with 8 descriptor SRAMs and 4 residue SRAMs.
-The specification is doc/specification.rst, the port and register behaviour doc/interface.rst.
+The specification is doc/specification.rst, the port and register behaviour doc/interface.rst, and what the top
+needs to place, clock and feed the block doc/integration.rst.
 
 ![layout](runs/layout.png)
 
@@ -93,7 +94,7 @@ check, and ends with a line `N passed, N failed` (about 23 minutes on 6 threads)
 | `make mutants` | the same with mutants |
 | `make cases` | regenerates tests/cases from the model (model self-test first) |
 | `make -f flow/flow.mk place` | synthesis and the own stages through placement into build/flow |
-| `make -f flow/flow.mk signoff` | every stage to GDS, then `signoff run` and the own checks on the final design |
+| `make -f flow/flow.mk signoff` | every stage to GDS, then `signoff run`, the own checks on the final design and the hand-off views |
 | `make -f flow/flow.mk handoff` | GDS, abstract LEF, Liberty for each corner, netlist, SPEF, SDC and pin order |
 | `make -f flow/flow.mk check-floorplan` | holds the stitched database to the floorplan and scan targets |
 | `make own-checks` | four-state reset runs, scan structure and shift, gating and SLVT shares, outline, power ratios |
@@ -124,4 +125,4 @@ Verilator 5, Icarus Verilog, KLayout and Python 3. Nothing of the kit is copied 
 | scripts/ | CI and the project's own checks |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | runs/ | run table, run records and pictures |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, integration notes, design review |
