@@ -24,7 +24,7 @@ final.v, final.spef            netlist with scan, and its extracted parasitics
 func.sdc, shift.sdc            the block's constraints for the two modes
 func_model_CORNER.sdc          the constraints each model was written from
 pin_order.txt                  every pin with its edge, layer and centre
-reports/                       sign-off report, power per instance, IR logs and voltage maps, power-ratio runs
+reports/                       bumps, sign-off report, power per instance, IR logs and maps, power-ratio runs
 ============================== ==================================================================================
 
 Each model is written in an OpenROAD session with only its own corner loaded, so the fast model carries fast
@@ -63,14 +63,14 @@ Power
 
 VDD and VSS form one domain. The grid ends in an M8 and M9 mesh, and bumps on a 50 um grid stand over the die,
 VDD and VSS alternating, with one row along the middle of the SRAM row (18 bumps, listed in
-build/flow/reports/bumps.txt). Each bump's 20 um pad feeds the mesh where its net's M9 straps cross the M8 straps
-under it, and sign-off uses exactly those crossings as its sources.
+reports/bumps.txt). Each bump's 20 um pad feeds the mesh where its net's M9 straps cross the M8 straps under it,
+and sign-off uses exactly those crossings as its sources.
 
 ============================== ===================================================================
 item                           run R, typical corner, workload activity
 ============================== ===================================================================
 total power                    35.7 mW (estimate)
-SRAMs                          24.8 mW, from the requirements' 2.5 mW and 1.2 mW an SRAM (estimate)
+SRAMs                          24.8 mW, from the specification's 2.5 mW and 1.2 mW an SRAM (estimate)
 standard cells                 10.84 mW
 static IR drop                 1.20% on VDD, 1.33% on VSS (estimate)
 ============================== ===================================================================
@@ -94,7 +94,3 @@ Known limits
 
 - The partial-load power ratio is 54.1% against the specification's 40%, and the placed-cell count is about twice
   the planned figure (README).
-- OpenROAD's SPEF writer leaves the slash unescaped in the names of four clock-gate copies that timing repair
-  made (``clone_1_g_slice_gate[12].u_slice_gate/u_icg`` to ``[15]``), so OpenSTA reports STA-1650 for their pins
-  when it reads final.spef, and those pins lose their wire connection. Sign-off extracts its own parasitics and is
-  not affected.

@@ -17,6 +17,16 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
+# NAMES
+# Gate cloning names a copy after the original's full path, with a plain slash that no module of the hierarchy
+# matches, and a SPEF reader then finds none of its pins (STA-1650). The slash becomes an underscore.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clone_* $name] || ![regsub -all {([^\\])/} $name {\1_} flat]} continue
+  puts "renamed $name to $flat"
+  $inst rename $flat
+}
+
 # OUTPUTS
 # The database and the DEF are written before extraction, which drops the router's patches.
 save_stage 6_final.odb

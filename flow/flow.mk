@@ -200,7 +200,8 @@ signoff: $(FLOW_DIR)/final.gds $(SRAM_POWER_VIEWS)
 	tail -n 1 $(LOGS)/signoff.log; tail -n 1 $(LOGS)/own_checks.log; \
 	exit $$status
 
-# The power and IR reports of the last sign-off run and the own power-ratio check go with the views.
+# The bump positions, the power and IR reports of the last sign-off run and the own power-ratio check go with the
+# views.
 handoff-reports: handoff
 	mkdir -p $(HANDOFF)/reports
 	cp $(SIGNOFF_OUT)/report.json $(HANDOFF)/reports/signoff_report.json
@@ -209,6 +210,7 @@ handoff-reports: handoff
 	  cp $(SIGNOFF_OUT)/ir/$$rail.log $(HANDOFF)/reports/ir_$$rail.log; \
 	  cp $(SIGNOFF_OUT)/ir/$$rail.voltage.csv $(HANDOFF)/reports/ir_$$rail.voltage.csv; \
 	done
+	cp $(REPORTS)/bumps.txt $(HANDOFF)/reports/
 	cp build/checks/power/power.log $(HANDOFF)/reports/power_ratios.log
 	for run in idle partial workload; do cp build/checks/power/power_$$run.txt $(HANDOFF)/reports/; done
 	ls -l $(HANDOFF)/reports
