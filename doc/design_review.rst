@@ -104,9 +104,9 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - Sparse M7 straps, M8 and M9 densest over the SRAM row, a bump row along the SRAM row, and a per-region IR
        estimate before placement.
      - signoff ir with the bumps as power sources
-     - passes: 1.20% on VDD and 1.33% on VSS against 2.4% in run R and on run N's layout (estimate, SRAMs at
-       the requirements' 24.8 mW); runs J and K had counted the SRAM views' own power on top and read 4.17% and
-       4.37%
+     - passes: 1.20% on VDD and 1.33% on VSS against 2.4% in runs R and S and on run N's layout (estimate,
+       SRAMs at the specification's 24.8 mW); runs J and K had counted the SRAM views' own power on top and read
+       4.17% and 4.37%
    * - R-13
      - The kit's SRAM models OR new data into the old word, and the register-file model's pins differ from its
        LEF and Liberty.

@@ -3,8 +3,9 @@ Snowdon-MCS integration notes
 
 ``snowdon_mcs`` is hardened as one flat block with its own clock trees and its own power grid up to M9. The top
 places it with its long south edge against the buffer manager and feeds it from bumps directly above it. These
-notes give what the top needs beyond the port behaviour of the interface note. Figures are from run R
-(runs/r09_clean_run_and_port_clocks.rst), the last complete sign-off run; the block is not signed off (README).
+notes give what the top needs beyond the port behaviour of the interface note. Figures are from run S
+(runs/r10_clean_run_signoff_pass.rst), whose sign-off run passed; the block is not signed off, because the
+project's own partial-load power check fails (README).
 
 Hand-off views
 --------------
@@ -28,7 +29,7 @@ reports/                       bumps, sign-off report, power per instance, IR lo
 ============================== ==================================================================================
 
 Each model is written in an OpenROAD session with only its own corner loaded, so the fast model carries fast
-delays (``grant_valid[0]`` clock-to-output at the smallest load: 794, 583 and 463 ps at SS, TT and FF). The
+delays (``grant_valid[0]`` clock-to-output at the smallest load: 797, 585 and 464 ps at SS, TT and FF). The
 models are written from the functional constraints without ``set_driving_cell``, because the top's own driver
 would otherwise be counted twice.
 
@@ -67,7 +68,7 @@ reports/bumps.txt). Each bump's 20 um pad feeds the mesh where its net's M9 stra
 and sign-off uses exactly those crossings as its sources.
 
 ============================== ===================================================================
-item                           run R, typical corner, workload activity
+item                           run S, typical corner, workload activity
 ============================== ===================================================================
 total power                    35.7 mW (estimate)
 SRAMs                          24.8 mW, from the specification's 2.5 mW and 1.2 mW an SRAM (estimate)
@@ -85,7 +86,7 @@ Test
 ``test_mode`` and ``scan_en`` must be 0 in functional operation. In mode ``shift`` both clocks run at 100 MHz and
 the scan ports are timed with 30% of the period each way for the tester. The 32 chains hold 31 chains of ``clk``
 flops (372 flops each, the last 359) and one of the 66 ``clk_reg`` flops. Each SDFHx1 passes its bit inverted,
-so a bit leaves a chain inverted when the chain has an odd number of inversions: in run R only chain 30
+so a bit leaves a chain inverted when the chain has an odd number of inversions: in run S only chain 30
 (build/checks/scan/chains.txt lists every chain). The four synchronizer first stages and the four reset
 synchronizer flops are not scanned.
 

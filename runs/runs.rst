@@ -48,4 +48,8 @@ R     647f84d      make signoff from a clean    +0.0069  0.0       +0.004    0  
                    checkout, uninterrupted;
                    fails only on the stale
                    port-skew pending row
+S     cf5f315      make signoff from a clean    +0.0069  0.0       +0.004    0        0     110,560 14,739.9   r10_clean_run_signoff_pass
+                   checkout with hand-off
+                   views; SIGNOFF PASS, own
+                   power-ratio check fails
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

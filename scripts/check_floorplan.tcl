@@ -51,13 +51,15 @@ if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set start [expr {([$cell_property getValue] + [$macro_property getValue]) / $core_area}]
   set now 0.0
+  # Fillers are left out of the present figure, which a final database would otherwise show near 100%.
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} continue
     set now [expr {$now + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   result utilization [expr {abs($start - $target) <= 0.005}] [format \
-    "%.2f%% at floorplan against %.0f%% (now %.2f%% with taps and repair)" [expr {100 * $start}] [expr {100 * $target}] \
-    [expr {100 * $now / $core_area}]]
+    "%.2f%% at floorplan against %.0f%% (now %.2f%% with taps and repair, without fill)" [expr {100 * $start}] \
+    [expr {100 * $target}] [expr {100 * $now / $core_area}]]
 }
 
 # MACROS

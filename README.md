@@ -9,47 +9,49 @@ needs to place, clock and feed the block doc/integration.rst.
 
 ![layout](runs/layout.png)
 
-The picture is the routed layout of run R (runs/r09_clean_run_and_port_clocks.rst): the SRAM row along the north
-edge, the port pins along the south edge, the register port, clocks and scan on the west edge.
+The picture is the routed layout of run R, which run S repeats cell for cell: the SRAM row along the north edge,
+the port pins along the south edge, the register port, clocks and scan on the west edge.
 
-**Status: not signed off.** Run R is `make signoff SIGNOFF_RECORD=--record` of the frozen RTL from a clean
-checkout at 647f84d, on 12 threads, uninterrupted, through every stage to GDS and the full `signoff run` in both
-modes at every corner, then the own checks. Every sign-off check passed, port skew included, and the verdict was
-SIGNOFF FAIL with 27 checks passed only because the port-skew row of the earlier run N was still pending with
-nothing left to hold. The row is removed; no sign-off run has been made since. The own checks fail on the
-partial-load power ratio, and the placed-cell count is about twice the planned figure (signoff/pending).
+**Status: not signed off.** Run S is `make signoff SIGNOFF_RECORD=--record` of the frozen RTL from a clean
+checkout at cf5f315, on 12 threads, uninterrupted, through every stage to GDS, the full `signoff run` in both
+modes at every corner, the own checks and the hand-off views (runs/r10_clean_run_signoff_pass.rst). The verdict
+is **SIGNOFF PASS** with 28 checks passed. The design is still not signed off, because the project's own check
+of the partial-load power ratio fails (54.1% against 40%), and the placed-cell count is about twice the planned
+figure (signoff/pending).
 
 ## Targets and results
 
-Figures from run R (647f84d, 12 threads) unless the run column says otherwise.
+Figures from run S (cf5f315, 12 threads), equal to run R's (647f84d) in every sign-off figure, unless the run
+column says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +6.9 ps (met) | R |
-| hold at SS, TT and FF | slack >= 0 | +3.8 ps at FF (met) | R |
-| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | R |
-| port registers within 5% of the mean arrival | 55.6 ps | 45.2 ps at SS, 30.2 ps at TT, 28.8 ps at FF (met) | R |
-| clock slew at TT | 60 ps | 49.2 ps | R |
-| throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | R |
-| first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | R |
-| placed cells | about 50,000 | 110,560 at K = 3 (miss) | R |
-| SLVT share | at most 25% | 19.78% (own check, final netlist) | R |
-| scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | R |
-| outline | 2.5:1 at 52% starting utilization | 311.850 x 124.740 um, 52.00% | N |
-| flops behind clock gates | at least 92% | 99.25% | R |
-| idle and partial-load power | 15% and 40% of full load | 9.5% and 54.1% (partial misses), routed netlist with its parasitics | R |
-| SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | R |
-| no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | R |
-| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.33% VSS at 35.7 mW (SRAMs 24.8 mW) | R |
-| DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | R |
-| equivalence, gate-level simulation, crossings | sign-off | pass | R |
-| mutants and coverage | sign-off bars | pass; lines 100%, branches 99.5% | R |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +6.9 ps (met) | S |
+| hold at SS, TT and FF | slack >= 0 | +3.8 ps at FF (met) | S |
+| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | S |
+| port registers within 5% of the mean arrival | 55.6 ps | 45.2 ps at SS, 30.2 ps at TT, 28.8 ps at FF (met) | S |
+| clock slew at TT | 60 ps | 49.2 ps | S |
+| throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | S |
+| first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | S |
+| placed cells | about 50,000 | 110,560 at K = 3 (miss); 86,208 logic cells, within the sign-off size plan of 100,000 | S |
+| SLVT share | at most 25% | 19.78% (own check, final netlist) | S |
+| scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | S |
+| outline | 2.5:1 at 52% starting utilization | 311.850 x 124.740 um, 52.00% (58.37% after routing, without fill) | S |
+| flops behind clock gates | at least 92% | 99.25% | S |
+| idle and partial-load power | 15% and 40% of full load | 9.5% and 54.1% (partial misses), routed netlist with its parasitics | S |
+| SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | S |
+| no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | S |
+| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.33% VSS at 35.7 mW (SRAMs 24.8 mW) | S |
+| DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | S |
+| equivalence, gate-level simulation, crossings | sign-off | pass | S |
+| mutants and coverage | sign-off bars | pass; lines 100%, branches 99.5% | S |
 
 The SRAM views are typical only, so the IR drop, the total power and the timing of SRAM paths are estimates. The
 power ratios are of standard-cell power alone. For power and IR analysis sign-off reads copies of the SRAM views
-without their own power data, so that the SRAMs count at the requirements' 2.5 mW and 1.2 mW each
+without their own power data, so that the SRAMs count at the specification's 2.5 mW and 1.2 mW each
 (flow/sram_power_views.py). Run N, the first clean run (cc9dcae), met setup and hold but failed port skew at
-110.0 ps, and its IR check could not run on stale bump feed points. Both were fixed before run R.
+110.0 ps, and its IR check could not run on stale bump feed points. Both were fixed before run R, whose verdict
+was SIGNOFF FAIL only on a pending row that had nothing left to hold.
 
 ## RTL freeze
 
@@ -63,24 +65,30 @@ need a reason from a report, a review or a failing test.
 Closed:
 
 - Specification, interface and design review table (doc/). The covering test or run of each of R-1 to R-17
-  passes, R-12 (IR drop) in run R. The size behind R-11 stays open.
+  passes, R-12 (IR drop) in runs R and S. The size behind R-11 stays open.
 - Reference model (model/) and 15 directed cases (tests/cases, `make cases`).
 - RTL at full size, K = 3, frozen; the self-checking bench with 12 runs, coverage (lines 100%, branches 99.5%) and
   mutants, all in CI.
 - Every stage as a scripted step that saves its database: synthesis, floorplan, power grid, scan swap, global
   placement, scan stitching, placement, clock tree with port-register balancing, global route with hold repair,
-  detailed route, ECO, final (fill, netlist, parasitics, picture) and GDS; `make -f flow/flow.mk handoff` writes
-  the abstract LEF, a Liberty model a corner and the pin order.
-- `make signoff` runs the sign-off command and the project's own checks, and fails if either fails. Runs N and R
-  ran it from clean checkouts of the frozen RTL to complete verdicts, run R without a stop.
-- Setup, hold, port skew, clock slew and IR drop at every corner in both modes (run R).
+  detailed route, ECO, final (fill, netlist, parasitics, picture) and GDS.
+- `make signoff` runs the sign-off command and the project's own checks, then writes the hand-off views (GDS,
+  abstract LEF, a Liberty model a corner, netlist, SPEF, SDC, pin order, bump list, power and IR reports) into
+  build/flow/handoff, and fails if any step fails. Runs N, R and S ran it from clean checkouts of the frozen RTL,
+  runs R and S without a stop.
+- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in run S.
 
 Open (signoff/pending):
 
-- A sign-off run with the shortened pending list, which should then give SIGNOFF OPEN.
-- Partial-load power ratio (54.1% against 40% in run R). The idle ratio meets its limit. No RTL change found so far reaches 40%
-  with four line-rate inputs at fanout 8 (runs/r07_power_study.rst).
+- Partial-load power ratio: 54.1% against 40% in run S; the idle ratio meets its limit. Four line-rate inputs at
+  fanout 8 ask for more copies a slot than the full-load run serves, so the matcher, queue pairs and residue
+  stores work near full load. Two RTL attempts missed, and run R's clock network shows that even a clock tree
+  with no power above the unit gates would leave 42.3% (runs/r07_power_study.rst).
 - Size: 110,560 placed cells against about 50,000, at the smallest allowed K.
+
+Checked only in part, by the sign-off command's own notes in run S: the DRC deck ran on 84 of the die's 416
+windows, 123 of 36,166 compare points of the RTL-to-netlist check rest on random simulation instead of a proof,
+and five mutants survive, each changing logic that no port shows (runs/function_bench_mutants.rst).
 
 ## Use
 
@@ -101,10 +109,10 @@ check, and ends with a line `N passed, N failed` (about 23 minutes on 6 threads)
 | `make other-k` | the bench and model cases at K = 4, 5 and 6 |
 
 build/ may be a link to a cache folder; every result is rebuilt from the committed files. runs/signoff.csv is
-written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds run R's figures. `make signoff`
-took 3 hours 12 minutes in run R on 12 threads: 46 minutes to global route, 32 for detailed route, 38 for the
-ECO stage with its second detailed route, 4 for the final stage and GDS, 55 for the sign-off run and 17 for
-the own checks.
+written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds the figures of runs R and S,
+which are equal. `make signoff` took 3 hours 29 minutes in run S on 12 threads: 50 minutes to global route, 33 for
+detailed route, 38 for the ECO stage with its second detailed route, 5 for the final stage and GDS, 58 for the
+sign-off run, 21 for the own checks and 5 for the hand-off views.
 
 ## Tools
 
