@@ -47,7 +47,8 @@ The command passes every check in both modes at every corner. Its notes say what
 on 84 of the die's 416 windows, the RTL-to-netlist comparison rests 123 of 36,166 compare points on 20,000
 random cycles instead of a proof, equivalence was compared with ``scan_en`` and ``test_mode`` at 0 only, and
 timing and power of the SRAM paths rest on typical-only views, so they are estimates. The mutant draw catches
-26 of 30; its five survivors are the ones listed in runs/function_bench_mutants.rst.
+26 of 30, and its four survivors and the one of the control draw are those listed in
+runs/function_bench_mutants.rst.
 
 The own checks passed the four-state runs, scan structure and shift (32 chains, longest 372, 0 mismatches),
 clock gating (99.25%), SLVT share (19.78%) and outline, and failed the power ratios, now read with every pin of
@@ -59,8 +60,8 @@ the renamed gates connected (partial 5.8635 mW against run R's 5.8594 mW, full l
    own checks: 1 of 8 failed
 
 The outline check printed the present utilization as 96.86%, because it counted the fill cells of the final
-database. It now leaves them out and reads 58.37% on run S's database, as the signoff command does; its verdict
-and its failure on the faulty database are unchanged.
+database. Since 57f0993 it leaves them out and reads 58.37% on run S's database, the figure that the signoff
+command gives. Its verdict and its failure on the faulty database are unchanged.
 
 The hand-off step wrote the abstract LEF, the three Liberty models, the pin order, GDS, netlist, SPEF, both SDC
 files and the reports, and read final.spef without a warning in each of its three sessions. The clock-to-output
