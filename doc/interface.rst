@@ -139,9 +139,9 @@ Resets
 ============================= =====================================================================================
 event                         outcome
 ============================= =====================================================================================
-core reset alone              queues, heads, counters, grants and crossbar selects clear; ``desc_ready`` is 0 from
-                              the second edge after the edge that samples ``rst_n`` at 0, and ``grant_valid`` and
-                              every ``xbar_sel`` valid bit from the third; the register port keeps running
+core reset alone              queues, heads and counters clear; ``desc_ready`` is 0 from the second edge after the
+                              edge that samples ``rst_n`` at 0, and every bit of the grant outputs and of
+                              ``xbar_sel`` from the third until the first grant; the register port keeps running
 first access after core reset the register side sees the core in reset from about two ``clk_reg`` cycles after
                               ``rst_n`` falls until STATUS.CORE_IN_RESET reads 0, at most 10 ``clk_reg`` cycles after
                               ``rst_n`` rises (16 ``clk`` cycles of stretch and the synchronizers). A core access in
