@@ -140,8 +140,10 @@ Resets
 event                         outcome
 ============================= =====================================================================================
 core reset alone              queues, heads and counters clear; ``desc_ready`` is 0 from the second edge after the
-                              edge that samples ``rst_n`` at 0, and every bit of the grant outputs and of
-                              ``xbar_sel`` from the third until the first grant; the register port keeps running
+                              edge that samples ``rst_n`` at 0, ``grant_valid`` and the ``xbar_sel`` valid bits
+                              from the third, and every other bit of the grant outputs and of ``xbar_sel`` from
+                              the fourth until the first grant, because a reset that finds the root clock stopped
+                              reaches the grant port registers one edge later; the register port keeps running
 first access after core reset the register side sees the core in reset from about two ``clk_reg`` cycles after
                               ``rst_n`` falls until STATUS.CORE_IN_RESET reads 0, at most 10 ``clk_reg`` cycles after
                               ``rst_n`` rises (16 ``clk`` cycles of stretch and the synchronizers). A core access in

@@ -363,6 +363,9 @@ module snowdon_mcs_tb;
   longint cycle_now = 0;       // cycle handled by the last falling edge
   longint origin = -1;         // phase 0 of slot 0, or -1 while the core is in reset
   longint reset_edge = 1;      // edge that sampled rst_n low
+  // Grant fields and selects are judged zero one edge after the valid bits. A core reset that finds the root
+  // clock stopped reaches the grant port registers one edge late, as at power-up, and they hold the last grant.
+  longint fields_quiet_edge = 5;
   bit rst_n_request = 1'b0;
   event cycle_done;
 
@@ -451,6 +454,7 @@ module snowdon_mcs_tb;
   logic [15:0] sampled_ready = '0;
   logic [527:0] grant_fields_hold = '0;
   bit grant_fields_known = 1'b0;
+  bit granted_since_reset = 1'b0;
 
   // expected grants of a replayed case
   typedef struct {
@@ -568,6 +572,9 @@ module snowdon_mcs_tb;
     end
     total_copies += copies;
     if (grant_valid == 16'hFFFF) all_inputs_slots++;
+    if (grant_valid != 16'd0) granted_since_reset = 1'b1;
+    if (!granted_since_reset && xbar_sel != '0) fail($sformatf("slot %0d: xbar_sel %h before the first grant", slot,
+                                                               xbar_sel));
 
     for (int o = 0; o < OUTPUTS; o++) begin
       if (xbar_sel[5 * o + 4] != expected[5 * o + 4]) begin
@@ -631,7 +638,9 @@ module snowdon_mcs_tb;
       forget_all();
       origin = -1;
       xbar_hold_valid = 1'b0;
-      grant_fields_known = 1'b0;
+      grant_fields_hold = '0;
+      grant_fields_known = 1'b1;
+      granted_since_reset = 1'b0;
     end
     phase = phase_of(n);
 
@@ -644,6 +653,13 @@ module snowdon_mcs_tb;
       end
       if (xbar_valid_bits(xbar_sel) != '0) begin
         fail($sformatf("xbar_sel valid in cycle %0d after rst_n was sampled low", n - reset_edge));
+      end
+      if (n >= fields_quiet_edge) begin
+        if (grant_last != 16'd0 || grant_ptr != '0 || grant_served != '0) begin
+          fail($sformatf("grant fields not zero in cycle %0d after rst_n was sampled low", n - reset_edge));
+        end
+        if (xbar_sel != '0) fail($sformatf("xbar_sel %h in cycle %0d after rst_n was sampled low", xbar_sel,
+                                           n - reset_edge));
       end
     end else if (origin >= 0 && n >= origin) begin
       // Pointer, served and last hold from one grant of an input to its next.
@@ -661,8 +677,8 @@ module snowdon_mcs_tb;
         if (grant_valid != 16'd0) fail($sformatf("grant_valid %h in phase %0d", grant_valid, phase));
         if (xbar_hold_valid) begin
           if (xbar_sel != xbar_hold) fail($sformatf("xbar_sel changed in phase %0d", phase));
-        end else if (xbar_valid_bits(xbar_sel) != '0) begin
-          fail("xbar_sel valid before the first grant slot");
+        end else if (xbar_sel != '0) begin
+          fail($sformatf("xbar_sel %h before the first grant slot", xbar_sel));
         end
       end
     end
@@ -673,6 +689,7 @@ module snowdon_mcs_tb;
     if (rst_n != rst_n_request) begin
       if (!rst_n_request) begin
         reset_edge = n + 1;
+        fields_quiet_edge = reset_edge + 4;
       end else begin
         origin = n + 3;
         bp_next = '0;
@@ -839,6 +856,15 @@ module snowdon_mcs_tb;
     end else begin
       $display("%s: SLOT %0d, access from slot %0d to %0d", what, data, reg_start_slot, reg_end_slot);
     end
+  endtask
+
+  // Drives a write onto the idle port with reg_req low, which must not start an access.
+  task automatic reg_idle_bus(input logic [11:0] address, input logic [31:0] data, input int cycles);
+    wait (reg_state == REG_IDLE && !reg_pending);
+    reg_we = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    repeat (cycles) @(negedge clk_reg);
   endtask
 
   // TEST HELPERS
@@ -1069,6 +1095,8 @@ module snowdon_mcs_tb;
     reg_expect(ADDR_ID, ID_VALUE, "ID in core reset");
     reg_expect(ADDR_SLOT, 32'd0, "SLOT in core reset");
     reg_expect(ADDR_STATUS, 32'd3, "STATUS after a read in core reset");
+    reg_idle_bus(ADDR_STATUS, 32'hFFFF_FFFF, 6);
+    reg_expect(ADDR_STATUS, 32'd3, "STATUS after a STATUS write on the bus without reg_req");
     reg_write(ADDR_STATUS, 32'd2);
     reg_expect(ADDR_STATUS, 32'd1, "STATUS after clearing READ_IN_RESET");
     reg_write(ADDR_DROPS, 32'd0);
@@ -1147,6 +1175,17 @@ module snowdon_mcs_tb;
     wait_slots(20);
     drain(1600, "register reset in traffic");
     if (total_forgotten != 0) fail("descriptors were lost in a register reset");
+
+    // the core keeps its CONFIG through a register reset
+    reg_write(ADDR_CONFIG, 32'h0000_0003);
+    repeat (16) @(negedge clk_reg);
+    rst_reg_n_request = 1'b0;
+    repeat (4) @(negedge clk_reg);
+    rst_reg_n_request = 1'b1;
+    repeat (4) @(negedge clk_reg);
+    reg_expect(ADDR_CONFIG, CONFIG_RESET, "CONFIG after a register reset with CONFIG 0x03 in the core");
+    repeat (16) @(negedge clk_reg);
+    weight_contest("core CONFIG after a register reset", 1'b1);
   endtask
 
   function automatic bit all_filled(int expected_fill);
@@ -1226,13 +1265,11 @@ module snowdon_mcs_tb;
   // Input 2 holds a fanout-1 head five slots older than the fanout-16 head of input 3, and both want output 0
   // alone. With ages of 11 and 6 slots the default CONFIG and CONFIG 0x30 favour the younger head, CONFIG 0x03 the
   // older one, so the winner shows which CONFIG the weight units use.
-  task automatic config_contest(input logic [31:0] config_value, input bit older_wins);
+  task automatic weight_contest(input string what, input bit older_wins);
     longint load_slot;
     logic [15:0] older;
     logic [15:0] younger;
     int index;
-    reg_write(ADDR_CONFIG, config_value);
-    repeat (16) @(negedge clk_reg);
     load_slot = slot_now() + 2;
     plan_bp(load_slot, 16'hFFFF);
     plan_bp(load_slot + 12, 16'hFFFE);
@@ -1244,13 +1281,31 @@ module snowdon_mcs_tb;
     wait_until_cycle(cycle_of(load_slot + 12, 10));
     index = find_entry(3, younger);
     if (older_wins && (find_entry(2, older) >= 0 || index < 0 || book[3][index].remaining != 16'hFFFF)) begin
-      fail($sformatf("CONFIG %h: the older head of input 2 did not win output 0", config_value));
+      fail($sformatf("%s: the older head of input 2 did not win output 0", what));
     end
     if (!older_wins && (find_entry(2, older) < 0 || index < 0 || book[3][index].remaining != 16'hFFFE)) begin
-      fail($sformatf("CONFIG %h: the younger head of input 3 did not win output 0", config_value));
+      fail($sformatf("%s: the younger head of input 3 did not win output 0", what));
     end
     plan_bp(slot_now() + 2, 16'h0000);
-    drain(100, "CONFIG contest");
+    drain(100, what);
+  endtask
+
+  task automatic config_contest(input logic [31:0] config_value, input bit older_wins);
+    reg_write(ADDR_CONFIG, config_value);
+    repeat (16) @(negedge clk_reg);
+    weight_contest($sformatf("CONFIG %h", config_value), older_wins);
+  endtask
+
+  // The read starts in the cycle after the write's acknowledge, while the core is still taking the new CONFIG.
+  task automatic config_write_then_read(input logic [31:0] config_value);
+    longint ticket;
+    void'(reg_start(1'b1, ADDR_CONFIG, config_value));
+    wait (!reg_pending);
+    ticket = reg_start(1'b0, ADDR_CONFIG, 32'd0);
+    wait (reg_completed >= ticket);
+    if (reg_result != (config_value & 32'h0000_003F)) begin
+      fail($sformatf("CONFIG read %h right after writing %h", reg_result, config_value));
+    end
   endtask
 
   task automatic test_registers();
@@ -1347,10 +1402,45 @@ module snowdon_mcs_tb;
     wait_slots(3);
     check_head_records(16'h8421, NUM_CLASSES, 1'b0, "records after draining");
 
+    // a direct load in the window of the slot in which class 0 of the same input is granted
+    load_slot = slot_now() + 2;
+    plan_bp(load_slot, 16'hFFFF);
+    plan_bp(load_slot + 3, 16'h0000);
+    plan_bp(load_slot + 4, 16'hFFFF);
+    predict_stamps = 1'b1;
+    for (int i = 0; i < INPUTS; i++) begin
+      offer_new(i, 16'd1 << i, 1'b0, cycle_of(load_slot + 1, 0));
+      offer_new(i, bitmap_of_class(1 + i % (NUM_CLASSES - 1)), 1'b0, cycle_of(load_slot + 3, 0));
+    end
+    wait_until_cycle(cycle_of(load_slot + 6, 0));
+    predict_stamps = 1'b0;
+    check_head_records(16'hFFFF, NUM_CLASSES, 1'b0, "records after a grant and a direct load in one slot");
+    plan_bp(slot_now() + 2, 16'h0000);
+    drain(600, "grant and direct load");
+
     // CONFIG written while the core runs reaches the weights
     config_contest(CONFIG_RESET, 1'b0);
     config_contest(32'h0000_0003, 1'b1);
     config_contest(32'h0000_0030, 1'b0);
+
+    // CONFIG write with a read right behind it
+    reg_write(ADDR_CONFIG, 32'h0000_0003);
+    repeat (16) @(negedge clk_reg);
+    config_write_then_read(CONFIG_RESET);
+    repeat (16) @(negedge clk_reg);
+    weight_contest("CONFIG 00000012 with a read behind it", 1'b0);
+
+    // slot count and time stamp past slot 8192
+    load_slot = 8192 + 2;
+    wait_until_cycle(cycle_of(load_slot - 2, 0));
+    plan_bp(load_slot, 16'hFFFF);
+    predict_stamps = 1'b1;
+    offer_new(6, 16'h0040, 1'b0, cycle_of(load_slot + 1, 0));
+    wait_until_cycle(cycle_of(load_slot + 3, 0));
+    predict_stamps = 1'b0;
+    reg_expect_slot("SLOT after slot 8192");
+    check_head_records(16'h0040, NUM_CLASSES, 1'b0, "record stamped after slot 8192");
+    plan_bp(slot_now() + 2, 16'h0000);
   endtask
 
   task automatic test_random();
@@ -1612,6 +1702,7 @@ module snowdon_mcs_tb;
     if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     case (test_name)
       "latency": deadline_cycle = 40000;
+      "registers": deadline_cycle = 130000;
       "cases": deadline_cycle = 200000;
       default: deadline_cycle = 60000;
     endcase
