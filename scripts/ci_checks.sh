@@ -24,14 +24,28 @@ step() {
 }
 
 # FUNCTION
+# The function checks run beside the flow, mostly while synthesis keeps one core busy. Their result line is
+# printed when they end, and counted after the flow steps.
 step sram_views make -f flow/flow.mk sram-power-views
-step function signoff run signoff/snowdon_mcs.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff/ci
+(
+  before=$failed
+  step function signoff run signoff/snowdon_mcs.toml --only lock,design,bench,mutants,coverage -j "$THREADS" \
+    --out build/signoff/ci
+  [ "$failed" -eq "$before" ]
+) &
+function_job=$!
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make -f flow/flow.mk global_place NUM_CORES="$THREADS"
 step early signoff run signoff/snowdon_mcs.toml --early build/flow/3_gpl.odb -j "$THREADS" --out build/signoff/early
 step floorplan make -f flow/flow.mk check-floorplan
 step floorplan_check_fails make -f flow/flow.mk check-floorplan-bad
+
+if wait "$function_job"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
