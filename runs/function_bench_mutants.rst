@@ -56,3 +56,58 @@ Coverage
 --------
 
 ``signoff run --only coverage`` passes (lines and branches above 90%).
+
+Review draws
+------------
+
+``signoff run --only lock,design,bench,mutants --seed N`` drew three more sets of mutants (seeds 2, 3 and 4) on the
+bench of 20dfc7b. All three passed their bars but left 13 survivors, which we answered with better tests where a
+port can show the change. The bench of 7449d06 adds these checks to the existing runs:
+
+=============================================== ================================================= =========
+survivor                                        check added                                       run
+=============================================== ================================================= =========
+grant port registers of one input lose reset    every bit of the grant outputs and ``xbar_sel``   every run
+                                                is 0 in a core reset, and the grant fields hold
+                                                0 until the first grant
+READ_IN_RESET cleared by a write without        a STATUS write held on the idle bus with          reset_core
+``reg_req``                                     ``reg_req`` low leaves STATUS at 3
+record class of a direct load                   class 0 of every input granted in the slot of     registers
+                                                a direct load of another class, then all records
+                                                read
+``config_send`` set by a register reset         CONFIG 0x03 stays in the core through a register  reset_reg
+                                                reset alone, shown by a weight contest
+request word reloaded behind a CONFIG write     a read starts in the cycle after the write's      registers
+                                                acknowledge, then a weight contest
+slot count bit 13                               SLOT and a head's time stamp read after slot      registers
+                                                8192
+=============================================== ================================================= =========
+
+Each check was seen to fail on its mutant. The slot count check costs most: ``registers`` now runs 110 us of
+simulated time, and the twelve runs take 15.3 s of simulation together (12.1 s before).
+
+=========== ============== ============== ============== ==============
+draw        main before    main after     control before control after
+=========== ============== ============== ============== ==============
+seed 1      26 of 30       26 of 30       20 of 20       20 of 20
+seed 2      28 of 30       30 of 30       19 of 20       19 of 20
+seed 3      29 of 30       30 of 30       14 of 20       17 of 20
+seed 4      29 of 30       29 of 30       18 of 20       18 of 20
+=========== ============== ============== ============== ==============
+
+Seven survivors of the review draws remain. None is proved equivalent, but none changes a value at a port:
+
+- seed 2, the core reset term of the register port's access start: a start at the edge where the core's reset
+  level rises moves the acknowledge toggle at that edge, and both pass equal synchronizers, so the register side
+  still answers with a read in reset;
+- seed 3, the residue store's write gate held on by an inverted term: the write pin registers stay loaded and
+  rewrite the same record, which costs power only;
+- seed 3, the register side's extra forced edge after its reset removed: on an idle port the flops that edge
+  reaches already hold their reset values, and the request word is read only while the toggles differ;
+- seed 3, the drop-counter gate of one input held open: with no counted drop the counters reload their own value;
+- seed 4, one queue pair's SRAM enable set during reset: it adds reads of address 0 whose data nothing captures;
+- seed 4, a head stage's record request set by reset: the empty-record initialisation owns the write pins in that
+  cycle, so the request is dropped and clears;
+- seed 4, one grant port gate held open: the port registers load only with a grant and otherwise hold.
+
+The four survivors of the main draw were read again with the new checks in place, and stand as listed above.
