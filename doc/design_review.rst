@@ -25,7 +25,7 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - The refill address is preloaded from the nominee's class, phase 8 decides only the enable, and the pair's
        reads are sampled at the ends of phases 9 and 10. Accept writes use the ends of phases 11 and 0.
      - case fanout1_saturated; test=workload (slot_cycles)
-     - passes (run S)
+     - passes (runs S and T)
    * - R-2
      - A head is released before an accepted arrival of its class has been written, so the arrival is stranded
        or a stale entry is read and granted twice.
@@ -33,34 +33,34 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - The path is chosen in the load window after the release. An empty head always has an empty region, a
        direct load needs an empty head, and every write is sampled before the next release.
      - case arrival_vs_release; test=arrival; scoreboard in every run
-     - passes (run S)
+     - passes (runs S and T)
    * - R-3
      - Four inputs of one residue SRAM granted in one slot need four writes on one write port in phase 9.
      - medium
      - Write-back of input 4g+n in its own phases of the next slot, from the head registers; empty records written
        after reset before ``desc_ready`` rises; read-during-write outcome stated.
      - test=registers; case two_records_one_slot
-     - passes (run S)
+     - passes (runs S and T)
    * - R-4
      - Ages computed from a sender's time stamp invert when the sender's clock runs ahead of the block's.
      - medium
      - The time stamp is replaced by the block's slot count when the descriptor enters its queue.
      - case arbitrary_stamps
-     - passes (run S)
+     - passes (runs S and T)
    * - R-5
      - An old head that wants only a backpressured output is nominated every slot and blocks a heavier head of
        the same input with free destinations.
      - medium
      - The first nomination only considers heads with a destination that is not backpressured.
      - case long_backpressure; test=errors
-     - passes (run S)
+     - passes (runs S and T)
    * - R-6
      - With the root gate closed and ``desc_ready`` left at 1, a descriptor is accepted at an edge the capture
        register never sees.
      - high
      - Ungated ready flops; ready rises one edge after the gated clocks start and falls with the gate enable.
      - test=latency (first_grant_cycles); scoreboard in every run
-     - passes, 25 cycles (run S)
+     - passes, 25 cycles (runs S and T)
    * - R-7
      - A descriptor with an empty bitmap becomes a head that requests nothing, ages to the top of its input and
        blocks it for good.
@@ -68,14 +68,14 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - Empty bitmaps are dropped and counted like parity errors; an assertion holds that no valid head has an
        empty residue.
      - case bad_descriptors; test=errors
-     - passes (run S)
+     - passes (runs S and T)
    * - R-8
      - A synchronous reset cannot reach flops behind closed gates, so outputs stay unknown after reset and a
        core reset while asleep leaves ``desc_ready`` at 1.
      - high
      - Every gate enable is forced on during its domain's reset and one cycle after.
      - four-state Icarus reset run starting asleep; test=reset_core
-     - test=reset_core and both four-state runs pass (run S)
+     - test=reset_core and both four-state runs pass (runs S and T)
    * - R-9
      - A register reset alone clears the request toggle while the core's copy is 1, so the core loads a default
        configuration; a core reset alone replays the last access.
@@ -83,13 +83,14 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - Each side sees the other's reset as a synchronized level and the handshake is cleared on both sides (see
        R-16); the register side answers core addresses during a core reset.
      - test=reset_core; test=reset_reg
-     - passes (run S)
+     - passes (runs S and T)
    * - R-10
      - For K = 3, 5 or 6 the address {input, class, index} needs 9 bits and aliases another input's entries.
      - medium
      - Address = 128 * input + class * D + index with D = floor(128 / K).
      - test=errors; case full_region; make other-k runs the bench and cases at K = 4, 5 and 6
-     - passes at K = 3 (test=errors fills every region of every input) and at K = 4, 5 and 6 (make other-k)
+     - passes at K = 3 (test=errors fills every region of every input) and at K = 4, 5 and 6 (make other-k on
+       0afa5b2)
    * - R-11
      - The named structures count 55,000 to 60,000 cells at K = 4, against about 50,000.
      - high
@@ -113,7 +114,7 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - medium
      - Own models of both macros with the Liberty pin names and plain writes.
      - every bench run reuses descriptor entries; gate-level simulation of the final netlist
-     - bench and gate-level simulation of the synthesized and final netlists pass (run S)
+     - bench and gate-level simulation of the synthesized and final netlists pass (runs S and T)
    * - R-14
      - Head A is released while an arrival of its class is being written to an empty region: no refill (nothing
        written yet) and no direct load (a write pending), so the arrival is stranded.
@@ -121,7 +122,7 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - The hold register keeps an arrival until the load window, where it is loaded directly or written; writes
        are sampled by the end of phase 0, eight cycles before the next release decision. The case cannot arise.
      - case arrival_vs_release; test=arrival
-     - passes (run S)
+     - passes (runs S and T)
    * - R-15
      - Reset assertion reaches the synchronous-reset flops at any point of the cycle, so a grant can appear with a
        cleared pointer, and a gate enable can change at a clock edge.
@@ -129,7 +130,7 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - Both reset edges pass through a two-flop synchronizer as data; ``desc_ready`` clears one cycle before the
        rest; minimum reset width three cycles.
      - test=reset_core; four-state Icarus run
-     - test=reset_core and both four-state runs pass (run S)
+     - test=reset_core and both four-state runs pass (runs S and T)
    * - R-16
      - With both resets asserted the two handshake toggles follow each other's synchronized copies and circulate
        their power-up values, so an access nobody asked for can run at release.
@@ -137,11 +138,11 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - Both toggles and their synchronizer stages are cleared while either reset is seen; the core reset level is
        stretched so the register side always sees it; no access starts before both sides are out of reset.
      - test=reset_reg; test=reset_core; four-state Icarus run
-     - reset runs and both four-state runs pass (run S)
+     - reset runs and both four-state runs pass (runs S and T)
    * - R-17
      - A grant to one class head and a direct load of another class in one slot change two records of one input,
        but only one write-back per input is scheduled.
      - medium
      - Two write-back phases per input (n + 1 and n + 5); a record is at most 12 cycles behind its head.
      - case two_records_one_slot
-     - passes (run S)
+     - passes (runs S and T)

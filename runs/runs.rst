@@ -52,4 +52,8 @@ S     cf5f315      make signoff from a clean    +0.0069  0.0       +0.004    0  
                    checkout with hand-off
                    views; SIGNOFF PASS, own
                    power-ratio check fails
+T     0afa5b2      sign-off of run S's layout   +0.0069  0.0       +0.004    0        0     110,560 14,739.9   r11_review_draws
+                   with the larger bench;
+                   SIGNOFF PASS, own
+                   power-ratio check fails
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

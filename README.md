@@ -15,9 +15,10 @@ the port pins along the south edge, the register port, clocks and scan on the we
 **Status: not signed off.** Run S is `make signoff SIGNOFF_RECORD=--record` of the frozen RTL from a clean
 checkout at cf5f315, on 12 threads, uninterrupted, through every stage to GDS, the full `signoff run` in both
 modes at every corner, the own checks and the hand-off views (runs/r10_clean_run_signoff_pass.rst). The verdict
-is **SIGNOFF PASS** with 28 checks passed. The design is still not signed off, because the project's own check
-of the partial-load power ratio fails (54.1% against 40%), and the placed-cell count is about twice the planned
-figure (signoff/pending).
+is **SIGNOFF PASS** with 28 checks passed. Run T repeated the whole sign-off on run S's layout at 0afa5b2, with
+a bench that catches more mutants, and passed 29 checks (runs/r11_review_draws.rst). The design is still not
+signed off, because the project's own check of the partial-load power ratio fails (54.1% against 40%), and the
+placed-cell count is about twice the planned figure (signoff/pending).
 
 ## Targets and results
 
@@ -44,7 +45,7 @@ column says otherwise.
 | static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.33% VSS at 35.7 mW (SRAMs 24.8 mW) | S |
 | DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | S |
 | equivalence, gate-level simulation, crossings | sign-off | pass | S |
-| mutants and coverage | sign-off bars | pass; lines 100%, branches 99.5% | S |
+| mutants and coverage | sign-off bars | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% | T |
 
 The SRAM views are typical only, so the IR drop, the total power and the timing of SRAM paths are estimates. The
 power ratios are of standard-cell power alone. For power and IR analysis sign-off reads copies of the SRAM views
@@ -76,7 +77,9 @@ Closed:
   abstract LEF, a Liberty model a corner, netlist, SPEF, SDC, pin order, bump list, power and IR reports) into
   build/flow/handoff, and fails if any step fails. Runs N, R and S ran it from clean checkouts of the frozen RTL,
   runs R and S without a stop.
-- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in run S.
+- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S and T.
+- Review draws on run S's layout: eight more DRC draws pass, and three more mutant draws pass, with the bench
+  extended for every survivor that a port can show (runs/r11_review_draws.rst).
 
 Open (signoff/pending):
 
@@ -86,9 +89,11 @@ Open (signoff/pending):
   with no power above the unit gates would leave 42.3% (runs/r07_power_study.rst).
 - Size: 110,560 placed cells against about 50,000, at the smallest allowed K.
 
-Checked only in part, by the sign-off command's own notes in run S: the DRC deck ran on 84 of the die's 416
-windows, 123 of 36,166 compare points of the RTL-to-netlist check rest on random simulation instead of a proof,
-and five mutants survive, each changing logic that no port shows (runs/function_bench_mutants.rst).
+Checked only in part, by the sign-off command's own notes: the DRC deck ran on 84 of the die's 416 windows in
+each draw, and nine draws on run S's GDS covered 285 of them, so 131 windows were never checked. 123 of 36,166
+compare points of the RTL-to-netlist check rest on random simulation instead of a proof. Four mutants of the
+main draw and seven of the review draws survive, each changing logic whose value no port shows
+(runs/function_bench_mutants.rst).
 
 ## Use
 
@@ -110,7 +115,7 @@ check, and ends with a line `N passed, N failed` (about 23 minutes on 6 threads)
 
 build/ may be a link to a cache folder; every result is rebuilt from the committed files. runs/signoff.csv is
 written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds the figures of runs R and S,
-which are equal. `make signoff` took 3 hours 29 minutes in run S on 12 threads: 50 minutes to global route, 33 for
+which are equal. Run T measured every one of them again within the record check's bars. `make signoff` took 3 hours 29 minutes in run S on 12 threads: 50 minutes to global route, 33 for
 detailed route, 38 for the ECO stage with its second detailed route, 5 for the final stage and GDS, 58 for the
 sign-off run, 21 for the own checks and 5 for the hand-off views.
 
