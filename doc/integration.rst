@@ -4,7 +4,7 @@ Snowdon-MCS integration notes
 ``snowdon_mcs`` is hardened as one flat block with its own clock trees and its own power grid up to M9. The top
 places it with its long south edge against the buffer manager and feeds it from bumps directly above it. These
 notes give what the top needs beyond the port behaviour of the interface note. Figures are from run S
-(runs/r10_clean_run_signoff_pass.rst), whose sign-off run passed; the block is not signed off, because the
+(runs/r10_clean_run_signoff_pass.rst), whose sign-off run passed, as did run T's on the same layout; the block is not signed off, because the
 project's own partial-load power check fails (README).
 
 Hand-off views
@@ -95,3 +95,6 @@ Known limits
 
 - The partial-load power ratio is 54.1% against the specification's 40%, and the placed-cell count is about twice
   the planned figure (README).
+- Internal hold margin is small: the worst register-to-register hold slack is +3.8 ps at FF (run S). The
+  Liberty models hold no internal paths, and a different clock slew or parasitics at the ``clk`` pin move these
+  paths, so the top must check them in a flat run with the block's netlist and SPEF.

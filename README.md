@@ -99,7 +99,8 @@ main draw and seven of the review draws survive, each changing logic whose value
 
 The test command, as CI runs it, is `bash .ci/run`, which calls `make ci`. It runs the bench with mutants and
 coverage, the flow through global placement, the early sign-off check on the placed database and the floorplan
-check, and ends with a line `N passed, N failed` (about 23 minutes on 6 threads).
+check, and ends with a line `N passed, N failed`. The function checks run beside the flow steps, and the whole
+run took 15 minutes on 8 threads at 0afa5b2.
 
 | command | does |
 |---|---|
