@@ -9,9 +9,9 @@ sign-off again on the same layout with the larger bench (run T).
 DRC windows
 -----------
 
-``signoff run --only drc --seed N`` for N = 2 to 9 on run S's GDS passed in every draw, each on 84 windows.
-Counted from the extents of the window files, the default draw and these eight cover 285 of the 416 windows. The
-remaining 131 windows were not checked.
+``signoff run --only drc --seed N`` for N = 2 to 17 on run S's GDS passed in every draw, each on 84 windows.
+Counted from the extents of the window files, the default draw and these sixteen cover 321 of the 416 windows.
+The remaining 95 windows were not checked.
 
 .. code-block:: text
 

@@ -78,7 +78,7 @@ Closed:
   build/flow/handoff, and fails if any step fails. Runs N, R and S ran it from clean checkouts of the frozen RTL,
   runs R and S without a stop.
 - Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S and T.
-- Review draws on run S's layout: eight more DRC draws pass, and three more mutant draws pass, with the bench
+- Review draws on run S's layout: 16 more DRC draws pass, and three more mutant draws pass, with the bench
   extended for every survivor that a port can show (runs/r11_review_draws.rst).
 
 Open (signoff/pending):
@@ -90,7 +90,7 @@ Open (signoff/pending):
 - Size: 110,560 placed cells against about 50,000, at the smallest allowed K.
 
 Checked only in part, by the sign-off command's own notes: the DRC deck ran on 84 of the die's 416 windows in
-each draw, and nine draws on run S's GDS covered 285 of them, so 131 windows were never checked. 123 of 36,166
+each draw, and 17 draws on run S's GDS covered 321 of them, so 95 windows were never checked. 123 of 36,166
 compare points of the RTL-to-netlist check rest on random simulation instead of a proof. Four mutants of the
 main draw and seven of the review draws survive, each changing logic whose value no port shows
 (runs/function_bench_mutants.rst).
