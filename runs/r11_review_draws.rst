@@ -1,7 +1,7 @@
 Run T: review draws and sign-off with the larger bench
 =====================================================
 
-Run S passed every check of the signoff command, but three of its checks sample: the DRC deck runs on 84 of the
+Run S passed every check of the signoff command, but two of its checks sample: the DRC deck runs on 84 of the
 die's 416 windows, and the mutant draws are 30 and 20 mutants of one seed. We drew more of both on run S's
 layout with ``--seed``, answered the new mutant survivors with better bench checks, and then ran the whole
 sign-off again on the same layout with the larger bench (run T).
