@@ -62,4 +62,11 @@ U     e1d81d7      global route of run S's      +0.00018 0.0       -0.042    0  
 V     (not         attempt C: BUFx2 delay       -0.0027  -0.0047   -0.080    0        n/a   n/a     n/a        r12_clock_power_attempt
       committed)   elements in the clock tree,
                    global route; 52.9%
+W1    (not         ECO hold margin 16 ps on run -0.00059 -0.00059  +0.0095   0        n/a   113,067 14,922.7   r13_hold_margin
+      committed)   U's global route; final
+                   stage misses setup
+W2    (not         SLVT swaps saved from the    +0.00256 0.0       +0.0095   0        fail  113,067 14,922.7   r13_hold_margin
+      committed)   extracted session; sign-off
+                   stopped: DRC, LVS (patches
+                   lost)
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

@@ -91,6 +91,11 @@ Open (signoff/pending):
   no power above the unit gates would leave 42 to 43%.
 - Size: 110,560 placed cells against about 50,000, at the smallest allowed K.
 
+Not in a pending row: the internal hold margin at FF is +3.8 ps in run S, less than the 4 to 6 ps by which a flat
+timing run at the top can read it worse. Run W moves about 10 ps of margin into the block with a larger hold
+margin in the ECO stage and a stage of SLVT swaps that mends the setup misses it leaves; its sign-off was not
+complete at this commit, and its changes are kept as runs/r13_hold_margin.patch (runs/r13_hold_margin.rst).
+
 Checked only in part, by the sign-off command's own notes: the DRC deck ran on 84 of the die's 416 windows in
 each draw, and 17 draws on run S's GDS covered 321 of them, so 95 windows were never checked. 123 of 36,166
 compare points of the RTL-to-netlist check rest on random simulation instead of a proof. Four mutants of the
