@@ -23,7 +23,7 @@ RTL = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".jo
 SDC = constraints/func.sdc constraints/flow.sdc
 
 .PHONY: synth synth-trial floorplan pdn power-sources scan global_place stitch place cts global_route route final \
-  gds eco handoff handoff-reports sram-power-views signoff clock-check check-floorplan check-floorplan-bad clean-flow FORCE
+  gds eco eco-swap handoff handoff-reports sram-power-views signoff clock-check check-floorplan check-floorplan-bad clean-flow FORCE
 
 # CONTENT STAMPS
 # Each stage depends on build/flow/STAGE.inputs, the sha256 sums of the files that it reads. The stamp is rewritten
@@ -40,6 +40,7 @@ INPUTS_cts = flow/cts.tcl flow/port_clocks.tcl $(COMMON)
 INPUTS_global_route = flow/global_route.tcl flow/scan_timing.tcl $(COMMON)
 INPUTS_detail_route = flow/detail_route.tcl flow/scan_timing.tcl $(COMMON)
 INPUTS_eco = flow/eco.tcl flow/scan_timing.tcl $(COMMON)
+INPUTS_eco_swap = flow/eco_swap.tcl flow/eco_apply.tcl flow/scan_timing.tcl $(COMMON)
 INPUTS_finish = flow/finish.tcl flow/scan_timing.tcl $(COMMON)
 
 FORCE:
@@ -137,10 +138,17 @@ eco: $(FLOW_DIR)/5_eco.odb
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/eco.inputs
 	$(call stage,eco)
 
+# The swap stage mends the setup misses that the ECO stage's reroute leaves with same-outline SLVT cells, so no
+# wire moves. One session chooses the swaps on extracted parasitics, and a second makes them on the routed database.
+eco-swap: $(FLOW_DIR)/5_eco_swap.odb
+$(FLOW_DIR)/5_eco_swap.odb: $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/eco_swap.inputs
+	$(call stage,eco_swap)
+	$(call stage,eco_apply)
+
 # The final stage fills the rows and writes the database, DEF, netlist, parasitics and layout picture, then streams
 # the GDS beside the DEF.
 final gds: $(FLOW_DIR)/final.gds
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/finish.inputs
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/5_eco_swap.odb $(FLOW_DIR)/finish.inputs
 	$(call stage,finish)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
@@ -190,11 +198,16 @@ $(SRAM_POWER_VIEWS) &: flow/sram_power_views.py $(SRAM_LIBS)
 # figures to runs/signoff.csv, to be committed after a change that moves them.
 SIGNOFF_RECORD ?=
 SIGNOFF_OUT = build/signoff/snowdon_mcs
+# The own checks run beside the signoff command on OWN_CHECK_THREADS more threads, and print when it ends.
+OWN_CHECK_THREADS ?= 3
 signoff: $(FLOW_DIR)/final.gds $(SRAM_POWER_VIEWS)
 	status=0; \
-	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk own-checks CHECKS_STAGE=final \
-	  CHECKS_SPEF=$(FLOW_DIR)/final.spef CHECKS_THREADS=$(NUM_CORES) 2>&1 | tee $(LOGS)/own_checks.log || status=1; \
+	  CHECKS_SPEF=$(FLOW_DIR)/final.spef CHECKS_THREADS=$(OWN_CHECK_THREADS) > $(LOGS)/own_checks.log 2>&1 & \
+	checks=$$!; \
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) $(SIGNOFF_RECORD) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	wait $$checks || status=1; \
+	cat $(LOGS)/own_checks.log; \
 	$(MAKE) --no-print-directory -f flow/flow.mk handoff-reports NUM_CORES=$(NUM_CORES) > $(LOGS)/handoff.log 2>&1 \
 	  || { status=1; echo "FAIL handoff: see $(LOGS)/handoff.log"; }; \
 	tail -n 1 $(LOGS)/signoff.log; tail -n 1 $(LOGS)/own_checks.log; \
