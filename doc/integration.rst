@@ -3,9 +3,9 @@ Snowdon-MCS integration notes
 
 ``snowdon_mcs`` is hardened as one flat block with its own clock trees and its own power grid up to M9. The top
 places it with its long south edge against the buffer manager and feeds it from bumps directly above it. These
-notes give what the top needs beyond the port behaviour of the interface note. Figures are from run S
-(runs/r10_clean_run_signoff_pass.rst), whose sign-off run passed, as did run T's on the same layout; the block is not signed off, because the
-project's own partial-load power check fails (README).
+notes give what the top needs beyond the port behaviour of the interface note. Figures are from run W
+(runs/r13_hold_margin.rst), whose sign-off run passed; the block is not signed off, because the project's own
+partial-load power check fails (README).
 
 Hand-off views
 --------------
@@ -68,11 +68,11 @@ reports/bumps.txt). Each bump's 20 um pad feeds the mesh where its net's M9 stra
 and sign-off uses exactly those crossings as its sources.
 
 ============================== ===================================================================
-item                           run S, typical corner, workload activity
+item                           run W, typical corner, workload activity
 ============================== ===================================================================
 total power                    35.7 mW (estimate)
 SRAMs                          24.8 mW, from the specification's 2.5 mW and 1.2 mW an SRAM (estimate)
-standard cells                 10.84 mW
+standard cells                 10.88 mW
 static IR drop                 1.20% on VDD, 1.33% on VSS (estimate)
 ============================== ===================================================================
 
@@ -86,7 +86,7 @@ Test
 ``test_mode`` and ``scan_en`` must be 0 in functional operation. In mode ``shift`` both clocks run at 100 MHz and
 the scan ports are timed with 30% of the period each way for the tester. The 32 chains hold 31 chains of ``clk``
 flops (372 flops each, the last 359) and one of the 66 ``clk_reg`` flops. Each SDFHx1 passes its bit inverted,
-so a bit leaves a chain inverted when the chain has an odd number of inversions: in run S only chain 30
+so a bit leaves a chain inverted when the chain has an odd number of inversions: in run W only chain 30
 (build/checks/scan/chains.txt lists every chain). The four synchronizer first stages and the four reset
 synchronizer flops are not scanned.
 
@@ -95,6 +95,7 @@ Known limits
 
 - The partial-load power ratio is 54.1% against the specification's 40%, and the placed-cell count is about twice
   the planned figure (README).
-- Internal hold margin is small: the worst register-to-register hold slack is +3.8 ps at FF (run S). The
-  Liberty models hold no internal paths, and a different clock slew or parasitics at the ``clk`` pin move these
-  paths, so the top must check them in a flat run with the block's netlist and SPEF.
+- The worst hold slack inside the block is +9.5 ps at FF (run W). The Liberty models hold no internal paths, and
+  a different clock slew or parasitics at the ``clk`` pin move these paths, so the top must check them in a flat
+  run with the block's netlist and SPEF. The margin is kept for that run, which can read hold inside a block a few
+  ps worse than the block's own sign-off.

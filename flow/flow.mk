@@ -210,7 +210,7 @@ signoff: $(FLOW_DIR)/final.gds $(SRAM_POWER_VIEWS)
 	cat $(LOGS)/own_checks.log; \
 	$(MAKE) --no-print-directory -f flow/flow.mk handoff-reports NUM_CORES=$(NUM_CORES) > $(LOGS)/handoff.log 2>&1 \
 	  || { status=1; echo "FAIL handoff: see $(LOGS)/handoff.log"; }; \
-	tail -n 1 $(LOGS)/signoff.log; tail -n 1 $(LOGS)/own_checks.log; \
+	tail -n 1 $(LOGS)/signoff.log; grep -h '^own checks:' $(LOGS)/own_checks.log || { status=1; echo "own checks: no result line"; }; \
 	exit $$status
 
 # The bump positions, the power and IR reports of the last sign-off run and the own power-ratio check go with the

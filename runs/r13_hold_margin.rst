@@ -12,8 +12,8 @@ First try: a larger hold margin in the ECO stage
 ------------------------------------------------
 
 The ECO stage's hold repair aimed 10 ps beyond zero, and the reroute after it took run S from +10 to +3.8 ps. It
-now aims 16 ps beyond. The detailed route repeated run S's (0 markers, and the ECO stage found the same 131 setup
-endpoints before repair, -33.7 ps):
+now aims 16 ps beyond. The detailed route left 0 markers, and the ECO stage found the 131 setup endpoints before
+repair (-33.7 ps, TNS -597 ps) that run R's record gives:
 
 .. code-block:: text
 
@@ -32,7 +32,7 @@ The final stage then read:
 
 Hold came out at +9.5 ps, as aimed, but the reroute took setup from the repaired +10.3 ps to -0.59 ps on one
 endpoint, the enable flop of the root clock gate, against +6.9 ps in run S. The sign-off run was stopped as it
-began, since its setup check reads the same figure.
+began, since in runs R and S the sign-off setup figure equalled the final stage's.
 
 Second try: threshold swaps on the routed database
 --------------------------------------------------
@@ -87,10 +87,53 @@ makes them on the ECO stage's database in a second session that reads no librari
 Sign-off
 --------
 
-At this commit the flow is still that of run S, and the changes of run W are kept as
-``runs/r13_hold_margin.patch``. The sign-off run of the corrected swap stage (W3) was under way, and its figures
-are not yet known.
+Run W3 is ``make signoff SIGNOFF_RECORD=--record`` with the corrected stage (the flow of a46b3fa), from the ECO
+stage's database of the first try, on 12 threads. The swap stage chose the same three cells, and the final stage
+read the same setup and hold. The DEF carries the router's patches again (192,432 RECT patches, and no stacked V1
+and V2 without one):
 
-Not done: the DRC deck ran only its default draw on run W's GDS. The sixteen extra draws of r11_review_draws were
-made on run S's GDS, which run W replaces. The flat timing at the top that motivates the margin was not run, since
-the top is not part of this project.
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 759 s
+   PASS  drc          3 of 3 items passed, 1528 s
+           note: the deck ran on 84 of the die's 416 windows; --seed draws others
+           note: 40284 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  routing      5 of 5 items passed, 6548 s
+   SIGNOFF PASS snowdon_mcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   pass port_skew/func/SS/clk 0.045188 ns (at most 0.05555), g_ingress[8].u_ingress/capture_full$_SDFF_PP0_/CLK
+        at 0.6678, mean 0.6226; 0 of 1768 port registers over
+   pass slew/func/TT 49.407 ps (at most 60), g_residue_store[3].u_residue_store/read_data[26]$_DFF_P_/CLK
+
+=============================== ==================== ====================
+figure                          run S (cf5f315)      run W
+=============================== ==================== ====================
+verdict                         PASS, 28 checks      PASS, 28 checks
+setup WNS at SS                 +6.9 ps              +2.6 ps
+hold WNS at FF                  +3.8 ps              +9.5 ps
+hold WNS at SS, TT              not recorded         +18.5 ps, +17.9 ps
+port skew at SS, TT, FF         45.2, 30.2, 28.8 ps  45.2, 29.9, 28.2 ps
+clock slew at TT                49.2 ps              49.4 ps
+IR drop VDD, VSS                1.20%, 1.33%         1.20%, 1.33%
+placed cells                    110,560              113,067
+cell area                       14,739.9 um2         14,922.7 um2
+utilization after routing       58.37%               58.87%
+SLVT share                      19.78%               19.35%
+power ratios idle, partial      9.5%, 54.1%          9.4%, 54.1%
+full-load standard cells        10.84 mW             10.88 mW
+=============================== ==================== ====================
+
+The own checks passed as in run S, except the partial-load power ratio, which fails as before. The hold margin
+costs 2,507 cells and 183 um2 of cell area, and leaves 4.3 ps less setup margin than run S.
+
+``signoff run --only drc --seed N`` for N = 2 to 5 on run W's GDS passed in every draw, each on 84 windows, so
+five draws in all passed on this layout. Which windows the draws share was not counted. The seventeen draws of
+r11_review_draws were made on run S's GDS, which run W replaces.
+
+The hand-off step wrote the three Liberty models in sessions of their own, and read final.spef without a warning.
+The clock-to-output arc of ``grant_valid[0]`` at its smallest load reads 802.4, 588.6 and 466.6 ps in the slow,
+typical and fast models, so the fast model carries its own corner's delays.
+
+Not done: the flat timing at the top that motivates the margin was not run, since the top is not part of this
+project. Run W did not start from an empty build folder: it reused run U's global-route database, whose stage
+inputs equal those of a46b3fa.

@@ -69,4 +69,9 @@ W2    (not         SLVT swaps saved from the    +0.00256 0.0       +0.0095   0  
       committed)   extracted session; sign-off
                    stopped: DRC, LVS (patches
                    lost)
+W     a46b3fa      make signoff from run U's    +0.00256 0.0       +0.0095   0        0     113,067 14,922.7   r13_hold_margin
+                   global route, ECO hold margin
+                   16 ps, SLVT swaps; SIGNOFF
+                   PASS, own power-ratio check
+                   fails
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

@@ -9,43 +9,44 @@ needs to place, clock and feed the block doc/integration.rst.
 
 ![layout](runs/layout.png)
 
-The picture is the routed layout of run R, which run S repeats cell for cell: the SRAM row along the north edge,
-the port pins along the south edge, the register port, clocks and scan on the west edge.
+The picture is the routed layout of run W: the SRAM row along the north edge, the port pins along the south edge,
+the register port, clocks and scan on the west edge.
 
-**Status: not signed off.** Run S is `make signoff SIGNOFF_RECORD=--record` of the frozen RTL from a clean
-checkout at cf5f315, on 12 threads, uninterrupted, through every stage to GDS, the full `signoff run` in both
-modes at every corner, the own checks and the hand-off views (runs/r10_clean_run_signoff_pass.rst). The verdict
-is **SIGNOFF PASS** with 28 checks passed. Run T repeated the whole sign-off on run S's layout at 0afa5b2, with
-a bench that catches more mutants, and passed 29 checks (runs/r11_review_draws.rst). The design is still not
-signed off, because the project's own check of the partial-load power ratio fails (54.1% against 40%), and the
-placed-cell count is about twice the planned figure (signoff/pending).
+**Status: not signed off.** Run S was `make signoff SIGNOFF_RECORD=--record` of the frozen RTL from a clean
+checkout at cf5f315, on 12 threads, through every stage to GDS, the full `signoff run` in both modes at every
+corner, the own checks and the hand-off views, and gave **SIGNOFF PASS** (runs/r10_clean_run_signoff_pass.rst).
+Run W is the flow of a46b3fa: the ECO stage keeps about 10 ps of hold margin inside the block, and a new
+stage mends the setup misses that this leaves with SLVT swaps. Its `make signoff SIGNOFF_RECORD=--record` on 12
+threads started from run U's global-route database, which an empty build folder had given at e1d81d7 with the
+same stage inputs, and gave **SIGNOFF PASS** with 28 checks passed (runs/r13_hold_margin.rst). The design is
+still not signed off, because the project's own check of the partial-load power ratio fails (54.1% against 40%),
+and the placed-cell count is about twice the planned figure (signoff/pending).
 
 ## Targets and results
 
-Figures from run S (cf5f315, 12 threads), equal to run R's (647f84d) in every sign-off figure, unless the run
-column says otherwise.
+Figures from run W (a46b3fa, 12 threads), unless the run column says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +6.9 ps (met) | S |
-| hold at SS, TT and FF | slack >= 0 | +3.8 ps at FF (met) | S |
-| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | S |
-| port registers within 5% of the mean arrival | 55.6 ps | 45.2 ps at SS, 30.2 ps at TT, 28.8 ps at FF (met) | S |
-| clock slew at TT | 60 ps | 49.2 ps | S |
-| throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | S |
-| first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | S |
-| placed cells | about 50,000 | 110,560 at K = 3 (miss); 86,208 logic cells, within the sign-off size plan of 100,000 | S |
-| SLVT share | at most 25% | 19.78% (own check, final netlist) | S |
-| scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | S |
-| outline | 2.5:1 at 52% starting utilization | 311.850 x 124.740 um, 52.00% (58.37% after routing, without fill) | S |
-| flops behind clock gates | at least 92% | 99.25% | S |
-| idle and partial-load power | 15% and 40% of full load | 9.5% and 54.1% (partial misses), routed netlist with its parasitics | S |
-| SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | S |
-| no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | S |
-| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.33% VSS at 35.7 mW (SRAMs 24.8 mW) | S |
-| DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | S |
-| equivalence, gate-level simulation, crossings | sign-off | pass | S |
-| mutants and coverage | sign-off bars | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% | T |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +2.6 ps (met) | W |
+| hold at SS, TT and FF | slack >= 0 | +9.5 ps at FF (met) | W |
+| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | W |
+| port registers within 5% of the mean arrival | 55.6 ps | 45.2 ps at SS, 29.9 ps at TT, 28.2 ps at FF (met) | W |
+| clock slew at TT | 60 ps | 49.4 ps | W |
+| throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | W |
+| first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | W |
+| placed cells | about 50,000 | 113,067 at K = 3 (miss); 86,208 logic cells, within the sign-off size plan of 100,000 | W |
+| SLVT share | at most 25% | 19.35% (own check, final netlist) | W |
+| scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | W |
+| outline | 2.5:1 at 52% starting utilization | 311.850 x 124.740 um, 52.00% (58.87% after routing, without fill) | W |
+| flops behind clock gates | at least 92% | 99.25% | W |
+| idle and partial-load power | 15% and 40% of full load | 9.4% and 54.1% (partial misses), routed netlist with its parasitics | W |
+| SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | W |
+| no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | W |
+| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.33% VSS at 35.7 mW (SRAMs 24.8 mW) | W |
+| DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | W |
+| equivalence, gate-level simulation, crossings | sign-off | pass | W |
+| mutants and coverage | sign-off bars | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% | W |
 
 The SRAM views are typical only, so the IR drop, the total power and the timing of SRAM paths are estimates. The
 power ratios are of standard-cell power alone. For power and IR analysis sign-off reads copies of the SRAM views
@@ -72,32 +73,30 @@ Closed:
   mutants, all in CI.
 - Every stage as a scripted step that saves its database: synthesis, floorplan, power grid, scan swap, global
   placement, scan stitching, placement, clock tree with port-register balancing, global route with hold repair,
-  detailed route, ECO, final (fill, netlist, parasitics, picture) and GDS.
+  detailed route, ECO, SLVT swaps, final (fill, netlist, parasitics, picture) and GDS.
 - `make signoff` runs the sign-off command and the project's own checks, then writes the hand-off views (GDS,
   abstract LEF, a Liberty model a corner, netlist, SPEF, SDC, pin order, bump list, power and IR reports) into
   build/flow/handoff, and fails if any step fails. Runs N, R and S ran it from clean checkouts of the frozen RTL,
   runs R and S without a stop.
-- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S and T.
+- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S, T and W.
+- Hold margin inside the block: +9.5 ps at FF in run W, against +3.8 ps in run S, for the top's flat timing.
 - Review draws on run S's layout: 16 more DRC draws pass, and three more mutant draws pass, with the bench
-  extended for every survivor that a port can show (runs/r11_review_draws.rst).
+  extended for every survivor that a port can show (runs/r11_review_draws.rst). On run W's layout four more DRC
+  draws pass (runs/r13_hold_margin.rst).
 
 Open (signoff/pending):
 
-- Partial-load power ratio: 54.1% against 40% in run S; the idle ratio meets its limit. Four line-rate inputs at
-  fanout 8 ask for more copies a slot than the full-load run serves, so the matcher, queue pairs and residue
+- Partial-load power ratio: 54.1% against 40% in runs S and W; the idle ratio meets its limit. Four line-rate
+  inputs at fanout 8 ask for more copies a slot than the full-load run serves, so the matcher, queue pairs and residue
   stores work near full load. Three attempts missed: two in the RTL (runs/r07_power_study.rst) and one in the
   clock tree, with BUFx2 delay elements, which took 10% off the full-load power but gave 52.9% at global route
   against 54.0% without it, and was not landed (run V, runs/r12_clock_power_attempt.rst). Even a clock tree with
   no power above the unit gates would leave 42 to 43%.
-- Size: 110,560 placed cells against about 50,000, at the smallest allowed K.
+- Size: 113,067 placed cells against about 50,000 in run W (110,560 in run S), at the smallest allowed K.
 
-Not in a pending row: the internal hold margin at FF is +3.8 ps in run S, less than the 4 to 6 ps by which a flat
-timing run at the top can read it worse. Run W moves about 10 ps of margin into the block with a larger hold
-margin in the ECO stage and a stage of SLVT swaps that mends the setup misses it leaves; its sign-off was not
-complete at this commit, and its changes are kept as runs/r13_hold_margin.patch (runs/r13_hold_margin.rst).
-
-Checked only in part, by the sign-off command's own notes: the DRC deck ran on 84 of the die's 416 windows in
-each draw, and 17 draws on run S's GDS covered 321 of them, so 95 windows were never checked. 123 of 36,166
+Checked only in part, by the sign-off command's own notes: the DRC deck runs on 84 of the die's 416 windows in
+each draw. Five draws passed on run W's GDS, and how many windows they cover together was not counted; 17 draws
+on run S's GDS had covered 321 of them. 123 of 36,166
 compare points of the RTL-to-netlist check rest on random simulation instead of a proof. Four mutants of the
 main draw and seven of the review draws survive, each changing logic whose value no port shows
 (runs/function_bench_mutants.rst).
@@ -122,10 +121,12 @@ run took 15 minutes on 8 threads at 0afa5b2.
 | `make other-k` | the bench and model cases at K = 4, 5 and 6 |
 
 build/ may be a link to a cache folder; every result is rebuilt from the committed files. runs/signoff.csv is
-written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds the figures of runs R and S,
-which are equal. Run T measured every one of them again within the record check's bars. `make signoff` took 3 hours 29 minutes in run S on 12 threads: 50 minutes to global route, 33 for
-detailed route, 38 for the ECO stage with its second detailed route, 5 for the final stage and GDS, 58 for the
-sign-off run, 21 for the own checks and 5 for the hand-off views.
+written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds the figures of run W.
+`make signoff` took 3 hours 29 minutes in run S on 12 threads: 50 minutes to global route, 33 for detailed
+route, 38 for the ECO stage with its second detailed route, 5 for the final stage and GDS, 58 for the sign-off
+run, 21 for the own checks and 5 for the hand-off views. Run W's machine was about twice as slow in the router:
+from global route, detailed route took 58 minutes, the ECO stage 88, the swap stage 10, the final stage and GDS
+7 and the sign-off run 110, with the own checks beside it on three more threads.
 
 ## Tools
 
