@@ -36,16 +36,25 @@ step sram_views make -f flow/flow.mk sram-power-views
 function_job=$!
 
 # FLOW THROUGH GLOBAL PLACEMENT
+# The early sign-off check reads only the placed database, so it runs beside the scan stitching and the floorplan
+# checks that follow placement.
 step flow make -f flow/flow.mk global_place NUM_CORES="$THREADS"
-step early signoff run signoff/snowdon_mcs.toml --early build/flow/3_gpl.odb -j "$THREADS" --out build/signoff/early
-step floorplan make -f flow/flow.mk check-floorplan
-step floorplan_check_fails make -f flow/flow.mk check-floorplan-bad
+(
+  before=$failed
+  step early signoff run signoff/snowdon_mcs.toml --early build/flow/3_gpl.odb -j "$THREADS" --out build/signoff/early
+  [ "$failed" -eq "$before" ]
+) &
+early_job=$!
+step floorplan make -f flow/flow.mk check-floorplan NUM_CORES="$THREADS"
+step floorplan_check_fails make -f flow/flow.mk check-floorplan-bad NUM_CORES="$THREADS"
 
-if wait "$function_job"; then
-  passed=$((passed + 1))
-else
-  failed=$((failed + 1))
-fi
+for job in "$early_job" "$function_job"; do
+  if wait "$job"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

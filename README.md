@@ -93,6 +93,8 @@ Open (signoff/pending):
   against 54.0% without it, and was not landed (run V, runs/r12_clock_power_attempt.rst). Even a clock tree with
   no power above the unit gates would leave 42 to 43%.
 - Size: 113,067 placed cells against about 50,000 in run W (110,560 in run S), at the smallest allowed K.
+- CI time: 1,955 s at 566c37b against the 20-minute aim; the flow through global placement alone takes about 24
+  minutes on this machine kind (see Use). Not a sign-off target, so it has no pending row.
 
 Checked only in part, by the sign-off command's own notes: the DRC deck runs on 84 of the die's 416 windows in
 each draw. Five draws passed on run W's GDS, and how many windows they cover together was not counted; 17 draws
@@ -105,8 +107,13 @@ main draw and seven of the review draws survive, each changing logic whose value
 
 The test command, as CI runs it, is `bash .ci/run`, which calls `make ci`. It runs the bench with mutants and
 coverage, the flow through global placement, the early sign-off check on the placed database and the floorplan
-check, and ends with a line `N passed, N failed`. The function checks run beside the flow steps, and the whole
-run took 15 minutes on 8 threads at 0afa5b2.
+check, and ends with a line `N passed, N failed`. The function checks run beside the flow steps, and the early
+sign-off check beside the scan stitching and floorplan checks. The whole run took 15 minutes on 8 threads at
+0afa5b2 on a faster machine. On the present machine kind CI took 1,955 s at 566c37b, over its 20-minute aim, and
+`bash .ci/run` with the present CI script, in a clean clone of 566c37b with an empty HOME, took 1,576 s while a full flow run shared the machine: the
+flow through global placement 1,435 s (synthesis 9 minutes, two thirds of it in ABC; floorplan, grid and scan
+swap 4; the timing-driven global placement 11), and the function checks with mutants and coverage 431 s beside
+it. The flow step alone is over the aim on this machine kind, so CI time stays open.
 
 | command | does |
 |---|---|
