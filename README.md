@@ -97,9 +97,10 @@ Open (signoff/pending):
   minutes on this machine kind (see Use). Not a sign-off target, so it has no pending row.
 
 Checked only in part, by the sign-off command's own notes: the DRC deck runs on 84 of the die's 416 windows in
-each draw. Five draws passed on run W's GDS, and how many windows they cover together was not counted; 17 draws
-on run S's GDS had covered 321 of them. 123 of 36,166
-compare points of the RTL-to-netlist check rest on random simulation instead of a proof. Four mutants of the
+each draw. Eleven draws passed on run W's GDS (the default and seeds 2 to 11) and cover 303 of the windows, as
+scripts/drc_window_count.py counts them from the window files; 81 of the 113 never drawn lie in the four rows over
+the SRAMs, and those 113 were not checked. 17 draws on run S's GDS had covered 321 windows of that layout. 123 of
+36,166 compare points of the RTL-to-netlist check rest on random simulation instead of a proof. Four mutants of the
 main draw and seven of the review draws survive, each changing logic whose value no port shows
 (runs/function_bench_mutants.rst).
 
