@@ -20,7 +20,9 @@ stage mends the setup misses that this leaves with SLVT swaps. Its `make signoff
 threads started from run U's global-route database, which an empty build folder had given at e1d81d7 with the
 same stage inputs, and gave **SIGNOFF PASS** with 28 checks passed (runs/r13_hold_margin.rst). The design is
 still not signed off, because the project's own check of the partial-load power ratio fails (54.1% against 40%),
-and the placed-cell count is about twice the planned figure (signoff/pending).
+and the placed-cell count is about twice the planned figure (signoff/pending). Run X is `make signoff
+SIGNOFF_RECORD=--record` from a clean checkout at 566c37b on 12 threads: it reached GDS with run W's layout (the
+same DEF and netlist), and its sign-off run was still going when this was written (runs/r14_clean_run_x.rst).
 
 ## Targets and results
 
