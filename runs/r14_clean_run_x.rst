@@ -21,16 +21,47 @@ The final DEF and netlist are byte for byte run W's, the SPEF differs only in it
 the clock tree have the same checksums as run W's; the global-route database differs from run U's in its binary
 layout but not in its log.
 
-The final stage read setup +2.56 ps at SS and hold +9.50 ps at FF, as in run W. At the time of this record the
-sign-off run of run X had passed 21 checks (lock, size, design, structure, bench, placement, crossings, coverage,
-equiv, gatesim, lvs, mutants, drc, power, grid, rtl, parasitics, electrical, slack, corners and macros; frozen,
-rebuilt and antenna are not applicable) and was still in its routing, IR and clock checks. The own checks had
-passed the four-state runs, scan structure and shift, clock gating, SLVT share and outline as in run W.
+The sign-off run gave the same verdict and, but for the simulator's run time, the same figures as run W's, and
+its lock check passed:
 
-Stage times on this machine, which also ran eleven DRC draws on three threads for most of the run, a CI run for
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1957 s
+   PASS  ir           2 of 2 items passed, 5338 s
+   PASS  clocks       16 of 16 items passed, 5365 s
+   PASS  routing      5 of 5 items passed, 6122 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS snowdon_mcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   FAIL power_ratios: idle 9.4% (limit 15%), partial 54.1% (limit 40%) of full-load standard-cell power 10.88 mW
+   own checks: 1 of 8 failed
+   make: *** [flow/flow.mk:204: signoff] Error 1
+
+=============================== ====================
+figure                          runs W and X
+=============================== ====================
+setup WNS at SS                 +2.56 ps
+hold WNS at FF, SS, TT          +9.50, +18.53, +17.90 ps
+port skew at SS                 45.19 ps
+clock slew at TT                49.4 ps
+IR drop VSS (worst rail)        1.33%, 9.3 mV, at 35.71 mW
+placed cells, cell area         113,067, 14,922.7 um2
+utilization after routing       58.87%
+SLVT share                      19.35%
+power ratios idle, partial      9.4%, 54.1% of 10.88 mW
+=============================== ====================
+
+The runs/signoff.csv that the run wrote equals the committed one. The own checks gave run W's lines, and only the
+partial-load power ratio fails, as listed in signoff/pending, so ``make signoff`` exits non-zero. The hand-off
+step read final.spef without a warning in each of its three sessions, and its Liberty models and abstract LEF are
+byte for byte run W's.
+
+Stage times on this machine, which also ran six DRC draws on three threads for most of the run, a CI run for
 26 minutes and two short probes of the CI steps: synthesis 8 minutes, floorplan, grid and scan swap 3, global
 placement 12, stitching and placement 15, clock tree 18, global route 24, detailed route 55, the ECO stage with
-its second detailed route 95, the swap stage 17, the final stage and GDS 9.
+its second detailed route 95, the swap stage 17, the final stage and GDS 9, the sign-off run 102 minutes with the own checks beside it, and the hand-off views 8: 6 hours
+5 minutes in all.
 
 DRC windows
 -----------

@@ -74,4 +74,8 @@ W     a46b3fa      make signoff from run U's    +0.00256 0.0       +0.0095   0  
                    16 ps, SLVT swaps; SIGNOFF
                    PASS, own power-ratio check
                    fails
+X     566c37b      make signoff from a clean    +0.00256 0.0       +0.0095   0        0     113,067 14,922.7   r14_clean_run_x
+                   checkout, 12 threads; run
+                   W's layout; SIGNOFF PASS,
+                   own power-ratio check fails
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

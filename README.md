@@ -9,46 +9,44 @@ needs to place, clock and feed the block doc/integration.rst.
 
 ![layout](runs/layout.png)
 
-The picture is the routed layout of run W: the SRAM row along the north edge, the port pins along the south edge,
+The picture is the routed layout of runs W and X: the SRAM row along the north edge, the port pins along the south edge,
 the register port, clocks and scan on the west edge.
 
-**Status: not signed off.** Run S was `make signoff SIGNOFF_RECORD=--record` of the frozen RTL from a clean
-checkout at cf5f315, on 12 threads, through every stage to GDS, the full `signoff run` in both modes at every
-corner, the own checks and the hand-off views, and gave **SIGNOFF PASS** (runs/r10_clean_run_signoff_pass.rst).
-Run W is the flow of a46b3fa: the ECO stage keeps about 10 ps of hold margin inside the block, and a new
-stage mends the setup misses that this leaves with SLVT swaps. Its `make signoff SIGNOFF_RECORD=--record` on 12
-threads started from run U's global-route database, which an empty build folder had given at e1d81d7 with the
-same stage inputs, and gave **SIGNOFF PASS** with 28 checks passed (runs/r13_hold_margin.rst). The design is
-still not signed off, because the project's own check of the partial-load power ratio fails (54.1% against 40%),
-and the placed-cell count is about twice the planned figure (signoff/pending). Run X is `make signoff
-SIGNOFF_RECORD=--record` from a clean checkout at 566c37b on 12 threads: it reached GDS with run W's layout (the
-same DEF and netlist), and its sign-off run was still going when this was written (runs/r14_clean_run_x.rst).
+**Status: not signed off.** Run X is `make signoff SIGNOFF_RECORD=--record` of the frozen RTL from a clean
+checkout at 566c37b, on 12 threads, with an empty build folder and no stop: every stage to GDS, the full `signoff
+run` in both modes at every corner, the own checks and the hand-off views, in 6 hours 5 minutes. It gave
+**SIGNOFF PASS** with 28 checks passed (runs/r14_clean_run_x.rst). Its flow is that of run W (a46b3fa): the ECO
+stage keeps about 10 ps of hold margin inside the block, and a stage after it mends the setup misses that this
+leaves with SLVT swaps. Run X repeated run W exactly: the same DEF and netlist, and the same sign-off figures.
+Run S, the clean run of the flow before that change, also gave SIGNOFF PASS (runs/r10_clean_run_signoff_pass.rst).
+The design is still not signed off, because the project's own check of the partial-load power ratio fails (54.1%
+against 40%), and the placed-cell count is about twice the planned figure (signoff/pending).
 
 ## Targets and results
 
-Figures from run W (a46b3fa, 12 threads), unless the run column says otherwise.
+Figures from run X (566c37b, clean checkout, 12 threads), which equal run W's, unless the run column says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +2.6 ps (met) | W |
-| hold at SS, TT and FF | slack >= 0 | +9.5 ps at FF (met) | W |
-| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | W |
-| port registers within 5% of the mean arrival | 55.6 ps | 45.2 ps at SS, 29.9 ps at TT, 28.2 ps at FF (met) | W |
-| clock slew at TT | 60 ps | 49.4 ps | W |
-| throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | W |
-| first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | W |
-| placed cells | about 50,000 | 113,067 at K = 3 (miss); 86,208 logic cells, within the sign-off size plan of 100,000 | W |
-| SLVT share | at most 25% | 19.35% (own check, final netlist) | W |
-| scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | W |
-| outline | 2.5:1 at 52% starting utilization | 311.850 x 124.740 um, 52.00% (58.87% after routing, without fill) | W |
-| flops behind clock gates | at least 92% | 99.25% | W |
-| idle and partial-load power | 15% and 40% of full load | 9.4% and 54.1% (partial misses), routed netlist with its parasitics | W |
-| SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | W |
-| no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | W |
-| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.33% VSS at 35.7 mW (SRAMs 24.8 mW) | W |
-| DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | W |
-| equivalence, gate-level simulation, crossings | sign-off | pass | W |
-| mutants and coverage | sign-off bars | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% | W |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +2.6 ps (met) | X |
+| hold at SS, TT and FF | slack >= 0 | +9.5 ps at FF (met) | X |
+| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | X |
+| port registers within 5% of the mean arrival | 55.6 ps | 45.2 ps at SS, 29.9 ps at TT, 28.2 ps at FF (met) | X |
+| clock slew at TT | 60 ps | 49.4 ps | X |
+| throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | X |
+| first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | X |
+| placed cells | about 50,000 | 113,067 at K = 3 (miss); 86,208 logic cells, within the sign-off size plan of 100,000 | X |
+| SLVT share | at most 25% | 19.35% (own check, final netlist) | X |
+| scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | X |
+| outline | 2.5:1 at 52% starting utilization | 311.850 x 124.740 um, 52.00% (58.87% after routing, without fill) | X |
+| flops behind clock gates | at least 92% | 99.25% | X |
+| idle and partial-load power | 15% and 40% of full load | 9.4% and 54.1% (partial misses), routed netlist with its parasitics | X |
+| SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | X |
+| no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | X |
+| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.33% VSS at 35.7 mW (SRAMs 24.8 mW) | X |
+| DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | X |
+| equivalence, gate-level simulation, crossings | sign-off | pass | X |
+| mutants and coverage | sign-off bars | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% | X |
 
 The SRAM views are typical only, so the IR drop, the total power and the timing of SRAM paths are estimates. The
 power ratios are of standard-cell power alone. For power and IR analysis sign-off reads copies of the SRAM views
@@ -80,27 +78,28 @@ Closed:
   abstract LEF, a Liberty model a corner, netlist, SPEF, SDC, pin order, bump list, power and IR reports) into
   build/flow/handoff, and fails if any step fails. Runs N, R and S ran it from clean checkouts of the frozen RTL,
   runs R and S without a stop.
-- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S, T and W.
-- Hold margin inside the block: +9.5 ps at FF in run W, against +3.8 ps in run S, for the top's flat timing.
+- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S, T, W and X, runs S
+  and X from clean checkouts.
+- Hold margin inside the block: +9.5 ps at FF in runs W and X, against +3.8 ps in run S, for the top's flat timing.
 - Review draws on run S's layout: 16 more DRC draws pass, and three more mutant draws pass, with the bench
-  extended for every survivor that a port can show (runs/r11_review_draws.rst). On run W's layout four more DRC
-  draws pass (runs/r13_hold_margin.rst).
+  extended for every survivor that a port can show (runs/r11_review_draws.rst). On run W's layout, which run X
+  repeats, ten more DRC draws pass (runs/r13_hold_margin.rst, runs/r14_clean_run_x.rst).
 
 Open (signoff/pending):
 
-- Partial-load power ratio: 54.1% against 40% in runs S and W; the idle ratio meets its limit. Four line-rate
+- Partial-load power ratio: 54.1% against 40% in runs S, W and X; the idle ratio meets its limit. Four line-rate
   inputs at fanout 8 ask for more copies a slot than the full-load run serves, so the matcher, queue pairs and residue
   stores work near full load. Three attempts missed: two in the RTL (runs/r07_power_study.rst) and one in the
   clock tree, with BUFx2 delay elements, which took 10% off the full-load power but gave 52.9% at global route
   against 54.0% without it, and was not landed (run V, runs/r12_clock_power_attempt.rst). Even a clock tree with
   no power above the unit gates would leave 42 to 43%.
-- Size: 113,067 placed cells against about 50,000 in run W (110,560 in run S), at the smallest allowed K.
+- Size: 113,067 placed cells against about 50,000 in runs W and X (110,560 in run S), at the smallest allowed K.
 - CI time: 1,955 s at 566c37b against the 20-minute aim; the flow through global placement alone takes about 24
   minutes on this machine kind (see Use). Not a sign-off target, so it has no pending row.
 
 Checked only in part, by the sign-off command's own notes: the DRC deck runs on 84 of the die's 416 windows in
-each draw. Eleven draws passed on run W's GDS (the default and seeds 2 to 11) and cover 303 of the windows, as
-scripts/drc_window_count.py counts them from the window files; 81 of the 113 never drawn lie in the four rows over
+each draw. Eleven draws passed on run W's GDS (the default and seeds 2 to 11), whose geometry run X's repeats,
+and cover 303 of the windows, as scripts/drc_window_count.py counts them from the window files; 81 of the 113 never drawn lie in the four rows over
 the SRAMs, and those 113 were not checked. 17 draws on run S's GDS had covered 321 windows of that layout. 123 of
 36,166 compare points of the RTL-to-netlist check rest on random simulation instead of a proof. Four mutants of the
 main draw and seven of the review draws survive, each changing logic whose value no port shows
@@ -131,12 +130,15 @@ it. The flow step alone is over the aim on this machine kind, so CI time stays o
 | `make other-k` | the bench and model cases at K = 4, 5 and 6 |
 
 build/ may be a link to a cache folder; every result is rebuilt from the committed files. runs/signoff.csv is
-written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds the figures of run W.
+written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds the figures of runs W and X.
 `make signoff` took 3 hours 29 minutes in run S on 12 threads: 50 minutes to global route, 33 for detailed
 route, 38 for the ECO stage with its second detailed route, 5 for the final stage and GDS, 58 for the sign-off
 run, 21 for the own checks and 5 for the hand-off views. Run W's machine was about twice as slow in the router:
 from global route, detailed route took 58 minutes, the ECO stage 88, the swap stage 10, the final stage and GDS
-7 and the sign-off run 110, with the own checks beside it on three more threads.
+7 and the sign-off run 110, with the own checks beside it on three more threads. Run X, from a clean checkout on
+that machine kind while DRC draws took three more threads, took 6 hours 5 minutes: 79 minutes to global route,
+55 for detailed route, 95 for the ECO stage, 17 for the swap stage, 9 for the final stage and GDS, 102 for the
+sign-off run with the own checks beside it and 8 for the hand-off views.
 
 ## Tools
 
