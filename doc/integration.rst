@@ -4,7 +4,8 @@ Snowdon-MCS integration notes
 ``snowdon_mcs`` is hardened as one flat block with its own clock trees and its own power grid up to M9. The top
 places it with its long south edge against the buffer manager and feeds it from bumps directly above it. These
 notes give what the top needs beyond the port behaviour of the interface note. Figures are from run W
-(runs/r13_hold_margin.rst), whose sign-off run passed; the block is not signed off, because the project's own
+(runs/r13_hold_margin.rst), whose sign-off run passed, and run X repeated them exactly from a clean checkout
+(runs/r14_clean_run_x.rst); the block is not signed off, because the project's own
 partial-load power check fails (README).
 
 Hand-off views
