@@ -33,9 +33,12 @@ export SYNTH_ARGS = -noabc
 export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # FLOORPLAN
+# The outline frozen with the RTL, as die and core corners in um (specification, Floorplan). The floorplan stage
+# places them as they are; the aspect and starting utilization below are what check_floorplan.tcl judges them by.
+export FLOORPLAN_DIE = 0 0 311.850 124.740
+export FLOORPLAN_CORE = 3.186 2.160 308.664 122.580
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_ASPECT = 2.5
-export FLOORPLAN_MARGIN = 2.16
 export MACRO_CHANNEL = 10.0
 export MACRO_HALO = 1.0
 export SOUTH_PIN_LAYERS = M5 M7

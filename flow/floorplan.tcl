@@ -34,37 +34,31 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is 2.5 times as wide as it is tall. Its height is an even number of rows, so the width falls on the
-# site grid, and the core keeps 8 rows above and below. The x margins then give the core the area that holds the
-# cells and macros at the starting utilization.
-set utilization $::env(FLOORPLAN_UTILIZATION)
-set aspect $::env(FLOORPLAN_ASPECT)
-set margin $::env(FLOORPLAN_MARGIN)
+# The die and core are the outline frozen with the RTL, placed as the fixed figures that the configuration gives,
+# so that a later netlist, an ECO patch or a tool update cannot move an outline that the top has placed. How they
+# were derived from the netlist's area, the aspect and the margins is in the specification's Floorplan section. The
+# present netlist's starting utilization in this outline is reported below and judged by the own outline check.
 foreach library [$db getLibs] {
   set site [$library findSite asap7sc7p5t]
   if {$site ne "NULL"} break
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set margin_rows [expr {int(round($margin / $row_height))}]
-set margin_y [expr {$margin_rows * $row_height}]
-
-set rows [expr {2 * int(sqrt($core_area / $aspect) / $row_height / 2)}]
-while 1 {
-  set die_height [expr {$rows * $row_height}]
-  set die_width [expr {$aspect * $die_height}]
-  set core_height [expr {$die_height - 2 * $margin_y}]
-  set core_width [expr {$core_area / $core_height}]
-  set margin_x [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
-  if {$margin_x >= $margin} break
-  incr rows 2
+lassign $::env(FLOORPLAN_DIE) die_x0 die_y0 die_width die_height
+lassign $::env(FLOORPLAN_CORE) core_x0 core_y0 core_x1 core_y1
+if {$die_x0 != 0 || $die_y0 != 0} { error "the die must start at the origin: $::env(FLOORPLAN_DIE)" }
+proc on_grid {value step} {
+  return [expr {abs($value / $step - round($value / $step)) < 1e-6}]
 }
-set core_width [expr {$die_width - 2 * $margin_x}]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$die_width - $margin_x}]
-set core_y1 [expr {$die_height - $margin_y}]
+foreach {value step what} [list $core_x0 $site_width "core west edge" $core_x1 $site_width "core east edge" \
+  $core_y0 $row_height "core south edge" $core_y1 $row_height "core north edge"] {
+  if {![on_grid $value $step]} { error "$what at $value um is not on the $step um grid" }
+}
+if {$core_x0 <= 0 || $core_y0 <= 0 || $core_x1 >= $die_width || $core_y1 >= $die_height} {
+  error "the core $::env(FLOORPLAN_CORE) does not lie inside the die $::env(FLOORPLAN_DIE)"
+}
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site asap7sc7p5t

@@ -213,8 +213,8 @@ signoff: $(FLOW_DIR)/final.gds $(SRAM_POWER_VIEWS)
 	tail -n 1 $(LOGS)/signoff.log; grep -h '^own checks:' $(LOGS)/own_checks.log || { status=1; echo "own checks: no result line"; }; \
 	exit $$status
 
-# The bump positions, the power and IR reports of the last sign-off run and the own power-ratio check go with the
-# views.
+# The bump positions, the power and IR reports of the last sign-off run and the own power-ratio check, with the
+# partial run's accepted rates, go with the views.
 handoff-reports: handoff
 	mkdir -p $(HANDOFF)/reports
 	cp $(SIGNOFF_OUT)/report.json $(HANDOFF)/reports/signoff_report.json
@@ -225,6 +225,7 @@ handoff-reports: handoff
 	done
 	cp $(REPORTS)/bumps.txt $(HANDOFF)/reports/
 	cp build/checks/power/power.log $(HANDOFF)/reports/power_ratios.log
+	cp build/checks/power/partial_rates.txt $(HANDOFF)/reports/
 	for run in idle partial workload; do cp build/checks/power/power_$$run.txt $(HANDOFF)/reports/; done
 	ls -l $(HANDOFF)/reports
 

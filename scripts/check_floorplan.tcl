@@ -36,10 +36,16 @@ if {[info exists ::env(CHECK_BREAK)] && $::env(CHECK_BREAK) eq "pin"} {
 }
 
 # OUTLINE
+# The die has the specification's aspect and is the outline frozen with the RTL (FLOORPLAN_DIE), to the database
+# unit.
 set aspect $::env(FLOORPLAN_ASPECT)
 set ratio [expr {double([$die dx]) / [$die dy]}]
-result outline [expr {abs($ratio - $aspect) < 0.001}] [format "die %.3f x %.3f um, %.4f:1 against %s:1" \
-  [um [$die dx]] [um [$die dy]] $ratio $aspect]
+lassign $::env(FLOORPLAN_DIE) - - frozen_width frozen_height
+set frozen [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == round($frozen_width * $dbu) && \
+  [$die yMax] == round($frozen_height * $dbu)}]
+result outline [expr {abs($ratio - $aspect) < 0.001 && $frozen}] [format \
+  "die %.3f x %.3f um, %.4f:1 against %s:1, %s the frozen %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $ratio \
+  $aspect [expr {$frozen ? "equal to" : "not"}] $frozen_width $frozen_height]
 
 # STARTING UTILIZATION
 set target $::env(FLOORPLAN_UTILIZATION)
@@ -57,8 +63,9 @@ if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
     if {[string match FILLER* [$master getName]]} continue
     set now [expr {$now + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  result utilization [expr {abs($start - $target) <= 0.005}] [format \
-    "%.2f%% at floorplan against %.0f%% (now %.2f%% with taps and repair, without fill)" [expr {100 * $start}] \
+  set text "%.2f%% for the present netlist in the frozen core against %.0f%%"
+  append text " (now %.2f%% with taps and repair, without fill)"
+  result utilization [expr {abs($start - $target) <= 0.005}] [format $text [expr {100 * $start}] \
     [expr {100 * $target}] [expr {100 * $now / $core_area}]]
 }
 

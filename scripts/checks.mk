@@ -257,7 +257,8 @@ outline-bad:
 # 6. POWER RATIOS
 # The bench's idle, partial and workload runs on the netlist, in Verilator with the cell models. Each run is
 # simulated twice from time 0, to the start and to the end of its steady window, and the difference of the two
-# activity files is the window's.
+# activity files is the window's. The partial run's second log gives the accepted rate of each line-rate input over
+# the window, printed beside the ratios; a partial run without four of them fails the check.
 POWER_DIR = $(CHECKS_DIR)/power
 POWER_SIM = $(POWER_DIR)/obj/power_sim
 POWER_RUNS = idle partial workload
@@ -285,6 +286,11 @@ power-ratios: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).saif)
 	$(POWER_ENV) SAIF_IDLE=$(POWER_DIR)/idle.saif SAIF_PARTIAL=$(POWER_DIR)/partial.saif \
 	  SAIF_WORKLOAD=$(POWER_DIR)/workload.saif $(OPENROAD_CHECK) scripts/power_ratios.tcl > $(POWER_DIR)/power.log 2>&1 || true
 	sed -n '/^run /,/^parasitics/p' $(POWER_DIR)/power.log
+	@echo "partial window, from the partial run:"
+	@grep -E "^(FIGURE partial_accepted_per_cycle_input|input [0-9]+ accepted|partial: .*copies served)" \
+	  $(POWER_DIR)/partial_end.log | tee $(POWER_DIR)/partial_rates.txt || true
+	@test $$(grep -c "^FIGURE partial_accepted_per_cycle_input" $(POWER_DIR)/partial_end.log) -eq 4 || \
+	  { echo "FAIL power_ratios: the partial run gave no accepted rate for four inputs"; exit 1; }
 	$(call judge,power_ratios,$(POWER_DIR)/power.log)
 
 # The full-load activity given as the idle run's, which must read exactly 100%.

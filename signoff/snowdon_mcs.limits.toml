@@ -73,3 +73,8 @@ max = 12
 [[goal]]
 figure = "bench_first_grant_cycles"   # descriptor arrival to first grant, idle block
 max = 30
+
+[[goal]]
+figure = "die_area_um2"        # frozen outline, 311.850 x 124.740 um: 2.5:1 at 52% starting utilization
+min = 38900.1
+max = 38900.2
