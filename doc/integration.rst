@@ -27,7 +27,11 @@ func.sdc, shift.sdc            the block's constraints for the two modes
 func_model_CORNER.sdc          the constraints each model was written from
 pin_order.txt                  every pin with its edge, layer and centre
 reports/                       bumps, sign-off report, power per instance, IR logs and maps, power-ratio runs
+                               with the partial run's accepted rates
 ============================== ==================================================================================
+
+The outline is frozen at 311.850 x 124.740 um, with the core from (3.186, 2.160) to (308.664, 122.580) um. The
+floorplan stage places it from these fixed figures, so a later run of the flow keeps it.
 
 Each model is written in an OpenROAD session with only its own corner loaded, so the fast model carries fast
 delays (``grant_valid[0]`` clock-to-output at the smallest load: 797, 585 and 464 ps at SS, TT and FF). The

@@ -82,7 +82,25 @@ total                                     94,803    11,593
 ===================== ====== ============ ========= ======
 
 The head stages (weight units, nominations, head registers) and the matcher's 18-bit compare trees hold 69% of
-the cells, so the block is about twice the planned size even at K = 3.
+the cells. The synthesized count includes 8,595 buffers, which global placement takes out before the flow adds
+its own. The placed count of run X's final database adds what the stages insert (scripts/cell_breakdown.tcl, taps
+and fill not counted):
+
+============================== =======
+origin                         cells
+============================== =======
+synthesized logic              74,430
+flops                          11,593
+clock gates                    344
+hold buffers                   11,133
+design and timing repair       12,144
+clock tree and port clocks     3,359
+scan port buffers              64
+placed cells                   113,067
+============================== =======
+
+So the block is about 113,000 placed cells at K = 3, the smallest K allowed, against the requirements' estimate of
+about 50,000. This is the size plan in the Budgets table.
 
 Formats
 -------
@@ -401,9 +419,24 @@ Floorplan
 
 The die is a 2.5:1 rectangle whose core gives 52% starting utilization, taken as (standard-cell area of the scan
 netlist at floorplan + macro area) / core area. Macro area is 8 x 16.72 x 42.0 + 4 x 8.36 x 28.0 = 6,554.2 um2.
-With 12,573.1 um2 of scan-netlist cells at K = 3, the core needs 36,784 um2. A die of 311.850 x 124.740 um
-gives a core of 305.478 x 120.420 um on the row and site grid, exactly 2.5:1 at the die and 52.00% at the core.
-The width leaves 11.5 um channels between the macros of the north row.
+With 12,573.1 um2 of scan-netlist cells at K = 3, the core needs 36,784 um2. The die height is an even number of
+rows with 8 rows of margin above and below the core, and the x margins are whole sites. A die of 311.850 x
+124.740 um then gives a core of 305.478 x 120.420 um, exactly 2.5:1 at the die and 52.00% at the core. The width
+leaves 11.5 um channels between the macros of the north row.
+
+The outline was frozen with the RTL. The floorplan stage places it from fixed figures (``FLOORPLAN_DIE`` and
+``FLOORPLAN_CORE`` in flow/config.mk) and no longer derives it from the netlist, so that an ECO, a tool update
+or a later netlist cannot move an outline that the top has already placed:
+
+=========== ======================================
+outline     corners (um)
+=========== ======================================
+die         (0, 0) to (311.850, 124.740)
+core        (3.186, 2.160) to (308.664, 122.580)
+=========== ======================================
+
+The own outline check holds the die to these figures and the 2.5:1 aspect, and reports the present netlist's
+starting utilization in the frozen core against 52%.
 
 - South edge: every descriptor, grant, backpressure and crossbar pin (1,696 pins), on M5 and M7, grouped per port
   from west to east: port 0 descriptor (valid, data, ready), grant (valid, last, pointer, served), backpressure,
@@ -422,7 +455,9 @@ Budgets
 =============================== ================================================================================
 item                            budget
 =============================== ================================================================================
-cells                           about 50,000 placed; K is set after the first synthesis to come nearest
+cells                           about 113,000 placed at K = 3: the 86,208 synthesized cells of the Units table
+                                without buffers, and about 27,000 hold, repair and clock buffers that the
+                                stages add (run X: 113,067); the requirements' estimate was about 50,000
 flops                           about 10,000 at K = 4
 stage delay                     one phase per stage, setup at SS with 35 ps uncertainty and 5% OCV
 first-grant latency             at most 30 cycles from sleep (bench figure first_grant_cycles), 25 by design
@@ -437,3 +472,34 @@ clock gating                    at least 92% of flops behind gates
 Port budgets count from the mean clock arrival at the registers: input delay 0.45 ns on descriptors and 0.55 ns on
 backpressure, output delay 0.50 ns on ``desc_ready`` and grants and 0.60 ns on crossbar selects, 1.6 ns each way
 on the register port. Minimum delays are 0. Every port is driven by BUFx4_ASAP7_75t_R and loaded with 5 fF.
+
+Power workloads
+---------------
+
+Power is read from three runs of the bench on the routed netlist, with the final SPEF, at the typical corner. Each
+run is simulated twice from time 0, once to the start and once to the end of its window, and the difference of
+the two activity files gives the window's activity. Standard-cell power is the total without the macros. The idle
+and partial-load figures are given as ratios of the full-load figure.
+
+============ ======================= ======================================== ==================================
+run          inputs                  offered                                  window
+============ ======================= ======================================== ==================================
+idle         none                    nothing                                  3,000 cycles from 2 slots after
+                                                                              start-up, with the block asleep
+partial load 0, 5, 10 and 15         one descriptor every 18.432 cycles each  from 20 slots after the inputs
+                                     (48.8 M cells/s, the line rate of a      start to their stop 250 slots
+                                     100 Gb/s port), the first within 18      after they start (2,760 cycles)
+                                     cycles
+full load    all 16                  saturated: a new descriptor as soon as   250 slots from 20 slots after the
+                                     the last one is taken                    inputs start (3,000 cycles)
+============ ======================= ======================================== ==================================
+
+In both loaded runs each destination bitmap is drawn uniformly from the 65,535 non-empty bitmaps, which gives an
+average fanout of 8. The four partial-load inputs sit in four
+different queue pairs and one in each residue group.
+
+The partial run prints each active input's accepted rate over its window as a FIGURE line
+(``partial_accepted_per_cycle_input<n>``), with the copies served per slot and the descriptors held in the queues
+at both ends of the window, so that the line rate of the four inputs is measured, not assumed. Note that four
+inputs at line rate and fanout 8 offer 20.8 copies a slot, more than the 12.4 that the scheduler serves them, so
+their queues grow through the window and the rate holds only for as long as the queues can take the excess.

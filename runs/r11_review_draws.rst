@@ -1,5 +1,5 @@
 Run T: review draws and sign-off with the larger bench
-=====================================================
+======================================================
 
 Run S passed every check of the signoff command, but two of its checks sample: the DRC deck runs on 84 of the
 die's 416 windows, and the mutant draws are 30 and 20 mutants of one seed. We drew more of both on run S's

@@ -1,5 +1,5 @@
 Run X: clean run of the hold-margin flow
-=======================================
+========================================
 
 Run W brought the 16 ps hold margin of the ECO stage and the SLVT swap stage (a46b3fa), but its ``make signoff``
 started from run U's global-route database. Run X is ``make signoff SIGNOFF_RECORD=--record`` from a fresh clone

@@ -70,12 +70,15 @@ W2    (not         SLVT swaps saved from the    +0.00256 0.0       +0.0095   0  
                    stopped: DRC, LVS (patches
                    lost)
 W     a46b3fa      make signoff from run U's    +0.00256 0.0       +0.0095   0        0     113,067 14,922.7   r13_hold_margin
-                   global route, ECO hold margin
-                   16 ps, SLVT swaps; SIGNOFF
-                   PASS, own power-ratio check
-                   fails
+                   global route, ECO hold
+                   margin 16 ps, SLVT swaps;
+                   SIGNOFF PASS, own
+                   power-ratio check fails
 X     566c37b      make signoff from a clean    +0.00256 0.0       +0.0095   0        0     113,067 14,922.7   r14_clean_run_x
                    checkout, 12 threads; run
                    W's layout; SIGNOFF PASS,
                    own power-ratio check fails
+Y     2d8ccb3      floorplan stage with the     n/a      n/a       n/a       n/a      n/a   n/a     12,573.1   r15_closure
+                   frozen outline on run X's
+                   netlist; run X's database
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================
