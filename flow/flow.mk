@@ -229,6 +229,63 @@ handoff-reports: handoff
 	for run in idle partial workload; do cp build/checks/power/power_$$run.txt $(HANDOFF)/reports/; done
 	ls -l $(HANDOFF)/reports
 
+# HAND-OFF CHECKS
+# Both read the views of any finished flow folder (FLOW_DIR=...) and write only into its handoff_checks folder.
+HANDOFF_CHECKS = $(FLOW_DIR)/handoff_checks
+HANDOFF_CORNERS = slow typical fast
+CHECK_THREADS ?= 2
+HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+.PHONY: handoff-arcs handoff-arcs-bad lef-readback lef-readback-bad
+
+# The netlist side takes a few minutes a corner and is kept until its inputs change; make -j2 runs two corners
+# at once. The model side is read again at every run.
+$(HANDOFF_CHECKS)/arcs_%_netlist.txt: $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(HANDOFF)/func_model_%.sdc \
+  scripts/handoff_arcs.tcl
+	mkdir -p $(HANDOFF_CHECKS)
+	ARCS_CORNER=$* ARCS_VIEW=netlist $(HANDOFF_OPENROAD) scripts/handoff_arcs.tcl > $(HANDOFF_CHECKS)/arcs_$*_netlist.log 2>&1 \
+	  || { grep '^FAIL' $(HANDOFF_CHECKS)/arcs_$*_netlist.log || tail -n 5 $(HANDOFF_CHECKS)/arcs_$*_netlist.log; exit 1; }
+
+handoff-arcs: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/arcs_$(corner)_netlist.txt)
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  rm -f $(HANDOFF_CHECKS)/arcs_$$corner.txt; \
+	  ARCS_CORNER=$$corner ARCS_VIEW=model $(HANDOFF_OPENROAD) scripts/handoff_arcs.tcl \
+	    > $(HANDOFF_CHECKS)/arcs_$$corner.log 2>&1 || status=1; \
+	  cat $(HANDOFF_CHECKS)/arcs_$$corner.txt 2>/dev/null || true; \
+	  grep -E '^(PASS|FAIL) handoff_arcs' $(HANDOFF_CHECKS)/arcs_$$corner.log \
+	    || { status=1; echo "FAIL handoff_arcs $$corner: no result line in $(HANDOFF_CHECKS)/arcs_$$corner.log"; }; \
+	  echo; \
+	done; \
+	exit $$status
+
+# The check must fail on a slow model with the setup arc of desc_data[0] removed and on one with the rising
+# clock-to-output of grant_valid[0] scaled by 1.05.
+handoff-arcs-bad: $(HANDOFF_CHECKS)/arcs_slow_netlist.txt
+	mkdir -p $(HANDOFF_CHECKS)/bad
+	for fault in remove scale; do \
+	  log=$(HANDOFF_CHECKS)/bad/arcs_slow_$$fault.log; \
+	  if ARCS_BREAK=$$fault ARCS_CORNER=slow ARCS_VIEW=model $(HANDOFF_OPENROAD) scripts/handoff_arcs.tcl > $$log 2>&1; then \
+	    echo "handoff_arcs passed a model with the fault $$fault"; exit 1; fi; \
+	  grep '^FAIL handoff_arcs' $$log; \
+	done
+	echo "handoff_arcs failed on both faulty models, as it should"
+
+lef-readback:
+	mkdir -p $(HANDOFF_CHECKS)
+	$(HANDOFF_OPENROAD) scripts/lef_readback.tcl 2>&1 | tee $(HANDOFF_CHECKS)/lef_readback.log
+	grep -q '^PASS lef_readback' $(HANDOFF_CHECKS)/lef_readback.log
+
+# The check must fail on a pin list with desc_data[0] moved by one database unit and on a LEF with that pin on M5.
+lef-readback-bad:
+	mkdir -p $(HANDOFF_CHECKS)/bad
+	for fault in pin_order layer; do \
+	  log=$(HANDOFF_CHECKS)/bad/lef_readback_$$fault.log; \
+	  if LEF_BREAK=$$fault $(HANDOFF_OPENROAD) scripts/lef_readback.tcl > $$log 2>&1; then \
+	    echo "lef_readback passed the fault $$fault"; exit 1; fi; \
+	  grep -E '^FAIL|^     desc_data' $$log; \
+	done
+	echo "lef_readback failed on both faulty inputs, as it should"
+
 # PORT REGISTERS AND CLOCK SLEW
 # One session a corner, as sign-off reads them.
 CLOCK_DB ?= 4_cts.odb
