@@ -3,10 +3,17 @@ Snowdon-MCS integration notes
 
 ``snowdon_mcs`` is hardened as one flat block with its own clock trees and its own power grid up to M9. The top
 places it with its long south edge against the buffer manager and feeds it from bumps directly above it. These
-notes give what the top needs beyond the port behaviour of the interface note. Figures are from run W
-(runs/r13_hold_margin.rst), whose sign-off run passed, and run X repeated them exactly from a clean checkout
-(runs/r14_clean_run_x.rst); the block is not signed off, because the project's own
-partial-load power check fails (README).
+notes give what the top needs beyond the port behaviour of the interface note. The views are those of release
+1.0, from run Z (runs/r16_release_1_0.rst): ``make signoff`` from a clean checkout of 60fc874 on 12 threads, whose
+sign-off run passed with the locked limits and run X's recorded figures compared. Its figures equal those of run
+W (runs/r13_hold_margin.rst) and run X (runs/r14_clean_run_x.rst). The block is not signed off, because the
+project's own partial-load power check fails (README).
+
+The release record sets each corner's Liberty model beside the routed netlist with its parasitics: the input
+checks agree to 0.01 ps, and the clock-to-output arcs of the model are 0.4 to 2.1 ps faster than the netlist's
+(under 1.1%), reg_ack the most. Allow that much at the top: setup at the block's outputs may be up to 2.1 ps
+worse, and hold that much better, than the model gives. ``make -f flow/flow.mk handoff-arcs lef-readback`` repeats
+that comparison and the read-back of the abstract on any finished build.
 
 Hand-off views
 --------------

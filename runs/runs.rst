@@ -81,4 +81,9 @@ X     566c37b      make signoff from a clean    +0.00256 0.0       +0.0095   0  
 Y     2d8ccb3      floorplan stage with the     n/a      n/a       n/a       n/a      n/a   n/a     12,573.1   r15_closure
                    frozen outline on run X's
                    netlist; run X's database
+Z     60fc874      release 1.0: make signoff    +0.00256 0.0       +0.0095   0        0     113,067 14,922.7   r16_release_1_0
+                   from a clean checkout, 12
+                   threads, 2 h 57 min; SIGNOFF
+                   PASS with lock and record
+                   compared; run X's figures
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

@@ -12,22 +12,33 @@ needs to place, clock and feed the block doc/integration.rst.
 The picture is the routed layout of runs W and X: the SRAM row along the north edge, the port pins along the south edge,
 the register port, clocks and scan on the west edge.
 
-**Status: not signed off.** Run X is `make signoff SIGNOFF_RECORD=--record` of the frozen RTL from a clean
-checkout at 566c37b, on 12 threads, with an empty build folder and no stop: every stage to GDS, the full `signoff
-run` in both modes at every corner, the own checks and the hand-off views, in 6 hours 5 minutes. It gave
-**SIGNOFF PASS** with 28 checks passed (runs/r14_clean_run_x.rst). Its flow is that of run W (a46b3fa): the ECO
-stage keeps about 10 ps of hold margin inside the block, and a stage after it mends the setup misses that this
-leaves with SLVT swaps. Run X repeated run W exactly: the same DEF and netlist, and the same sign-off figures.
-Run S, the clean run of the flow before that change, also gave SIGNOFF PASS (runs/r10_clean_run_signoff_pass.rst).
-The design is still not signed off, because the project's own check of the partial-load power ratio fails (54.1%
-against 40%, signoff/pending). The outline is frozen: the floorplan stage places run X's die and core from fixed
-figures and gives run X's floorplan database bit for bit (run Y, 2d8ccb3), and the locked limits hold the die
-area to it as a goal, which passes on run X's database. The size plan is corrected to the measured count at
-K = 3 (specification, Units and Budgets).
+**Status: release 1.0, not signed off.** Release 1.0 is the commit that carries runs/r16_release_1_0.rst; its
+stage inputs are those of 60fc874, the checkout of run Z (later commits change only documents, records and the
+hand-off check scripts). Run Z is `make signoff NUM_CORES=12` from a clean clone of 60fc874 with an empty build
+folder: every stage to GDS, the full `signoff run` in both modes at every corner, the own checks and the hand-off
+views, in 2 hours 57 minutes. It gave **SIGNOFF PASS** with 29 checks passed, among them the lock with the frozen
+outline's die-area goal and the record check against runs/signoff.csv. Its figures, cell counts by origin and
+own-check lines equal those recorded of runs W and X, and its floorplan database has run X's checksum.
+
+Signed off by the sign-off command: timing in both modes at every corner, clocks, DRC (in part, see below), LVS,
+routing, IR drop, power, equivalence, gate-level simulation, crossings, the bench with mutants and coverage, and
+the frozen outline. Not signed off: the project's own partial-load power check fails, 54.1% of full-load power
+against 40% (runs S, W, X and Z; signoff/pending), because at fanout 8 the four partial-load inputs, though
+accepted at line rate, offer 20.8 copies a slot, so that their queues grow and the matcher, queue pairs and
+residue stores work near full load; three attempts missed. For that reason the sign-off command was not run with
+`--release`, whose bars fail on any open item.
+
+Hand-off views (integration notes): GDS, abstract LEF, one Liberty model a corner, pin order, netlist, SPEF, the
+SDC of both modes, and the power, IR and bump reports, written to build/flow/handoff by `make signoff` (or `make
+-f flow/flow.mk handoff handoff-reports` on a finished build). `make -f flow/flow.mk handoff-arcs lef-readback`
+sets each Liberty model beside the routed netlist and reads the LEF back; on run Z the models' check arcs agree
+to 0.01 ps and their clock-to-output arcs are 0.4 to 2.1 ps faster than the netlist's, under 1.1% (the 2.07 ps
+of reg_ack at the slow corner is beyond 2 ps; its likely cause, the port wire's resistance, is not yet shown),
+and the LEF's 1,845 pins, layers and outline match the pin order and the final DEF.
 
 ## Targets and results
 
-Figures from run X (566c37b, clean checkout, 12 threads), which equal run W's, unless the run column says otherwise.
+Figures from run X (566c37b, clean checkout, 12 threads), which equal run W's and run Z's (release 1.0, 60fc874), unless the run column says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -105,6 +116,10 @@ Open (signoff/pending):
   clock tree, with BUFx2 delay elements, which took 10% off the full-load power but gave 52.9% at global route
   against 54.0% without it, and was not landed (run V, runs/r12_clock_power_attempt.rst). Even a clock tree with
   no power above the unit gates would leave 42 to 43%.
+- Liberty model, reg_ack: the slow model's rising clock-to-output is 2.07 ps (0.69%) faster than the routed
+  netlist's, beyond 2 ps. The interpolation of the model's table explains a few tenths of a ps; the rest is most
+  likely the port wire's resistance, which the model holds as a lumped pin capacitance, but that split was not
+  measured (runs/r16_release_1_0.rst). Not a sign-off target, so it has no pending row.
 - CI time: 1,409 s at 309808d (1,955 s at 566c37b) against the 20-minute aim; the flow through global placement
   alone takes about 24 minutes on this machine kind (see Use). Not a sign-off target, so it has no pending row.
 
