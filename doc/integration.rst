@@ -11,7 +11,8 @@ project's own partial-load power check fails (README).
 
 The release record sets each corner's Liberty model beside the routed netlist with its parasitics: the input
 checks agree to 0.01 ps, and the clock-to-output arcs of the model are 0.4 to 2.1 ps faster than the netlist's
-(under 1.1%), reg_ack the most. Allow that much at the top: setup at the block's outputs may be up to 2.1 ps
+(under 1.1%), reg_ack the most, because the model holds each port wire as a lumped capacitance and leaves out
+part of its RC delay, which grows with the wire's resistance (about 1 kohm on reg_ack). Allow that much at the top: setup at the block's outputs may be up to 2.1 ps
 worse, and hold that much better, than the model gives. ``make -f flow/flow.mk handoff-arcs lef-readback`` repeats
 that comparison and the read-back of the abstract on any finished build.
 

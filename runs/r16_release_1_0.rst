@@ -168,18 +168,32 @@ Slow corner, in full:
 
 The check arcs agree to the hundredth of a ps. Every clock-to-output arc of the model is 0.4 to 2.1 ps faster
 than the netlist, under 1.1% in every row; one row, the slow rising reg_ack, is beyond 2 ps (2.07 ps, 0.69%).
-What was measured of it: the model's reg_ack pin carries a capacitance of 2.9668 fF, equal to the port net's wire
-capacitance in final.spef, and STA reads the model's table at 7.97 fF, the SDC's 5 fF plus that pin capacitance,
-which is the net's total load in the netlist too. Linear interpolation between the table's points at 5.76 fF
-(291.41 ps) and 11.52 fF (310.03 ps) gives 298.55 ps; the table's slope changes only from 3.36 to 3.23 ps/fF
-there, so interpolation accounts for a few tenths of a ps at most. The rest is most likely the port net's
-resistance: the netlist times the driver through the SPEF's RC network to the port, while the model holds the
-wire as a lumped pin capacitance. The differences of the four outputs do not follow their wire capacitance alone
-(reg_rdata[0], 3.30 fF, -1.12 ps; reg_ack, 2.97 fF, -2.07 ps), which fits a wire-resistance cause, but a probe
-that varied the port load in one netlist session gave no consistent figures (set_load after read_spef), so the
-split between interpolation and wire resistance was not measured. The cause is therefore stated as likely, not
-shown; it is listed in the README. For a top, the model's clock-to-output arcs are up to 2.1 ps optimistic for
-setup at its outputs and as much pessimistic for hold.
+Its cause was read from the delay calculation of the netlist session at the slow corner (``report_dcalc`` on
+the output buffer and ``report_checks`` to the port, final.spef, derates set aside). The last stage of each
+output is a port buffer whose net to the pin is a resistive wire; STA reduces it to a pi model, times the
+buffer at the effective capacitance, and adds the wire's own delay to the port:
+
+================ ========= ======== ======== ========== ============ ==========
+port             Rpi kohm  C1 fF    Ceff fF  total fF   wire delay   model diff
+================ ========= ======== ======== ========== ============ ==========
+grant_valid[0]   0.180     5.428    5.391    5.54                    -0.43 ps
+xbar_sel[0]      0.233     6.015    5.936    6.21                    -0.57 ps
+reg_rdata[0]     0.507     7.754    7.638    8.30                    -1.12 ps
+reg_ack          0.961     7.183    6.824    7.97       7.03 ps      -2.07 ps
+================ ========= ======== ======== ========== ============ ==========
+
+(Rising output; Ceff of the rising arc; the wire delay is that of the path report, given for reg_ack.) The
+model holds the port net as a lumped pin capacitance (2.9668 fF on reg_ack, its wire capacitance in final.spef)
+in front of a delay table indexed by load, and STA reads it at 7.97 fF, the SDC's 5 fF plus that capacitance.
+For reg_ack the netlist times the buffer at 6.824 fF (53.91 ps) and then 7.03 ps of wire to the port, 300.62 ps
+in all; the model's table, read at 7.97 fF, gives 298.55 ps, which is above the buffer's output (293.59 ps) and
+below the port. The shortfall grows with the port net's resistance in every row, about 2.2 to 2.4 ps per kohm,
+so it is the part of the port wire's RC delay that a load-indexed table with a lumped pin capacitance does not
+carry; interpolation in the table (its slope changes only from 3.36 to 3.23 ps/fF between 5.76 and 11.52 fF)
+accounts for a few tenths of a ps at most. The fix at the cause would be a shorter or wider wire from reg_ack's
+port buffer to its pin, which changes the layout, so it is not made in this release. For a top, the model's
+clock-to-output arcs are up to 2.1 ps optimistic for setup at the block's outputs and as much pessimistic for
+hold.
 
 The check fails as it should on a slow model with the setup arc of desc_data[0] removed ("model has no setup arc
 from clk to desc_data[0]") and on one with the rising clock-to-output of grant_valid[0] scaled by 1.05 ("1 rows

@@ -33,7 +33,8 @@ SDC of both modes, and the power, IR and bump reports, written to build/flow/han
 -f flow/flow.mk handoff handoff-reports` on a finished build). `make -f flow/flow.mk handoff-arcs lef-readback`
 sets each Liberty model beside the routed netlist and reads the LEF back; on run Z the models' check arcs agree
 to 0.01 ps and their clock-to-output arcs are 0.4 to 2.1 ps faster than the netlist's, under 1.1% (the 2.07 ps
-of reg_ack at the slow corner is beyond 2 ps; its likely cause, the port wire's resistance, is not yet shown),
+of reg_ack at the slow corner is beyond 2 ps: the model lumps its port wire of about 1 kohm, whose delay the
+netlist carries),
 and the LEF's 1,845 pins, layers and outline match the pin order and the final DEF.
 
 ## Targets and results
@@ -117,9 +118,10 @@ Open (signoff/pending):
   against 54.0% without it, and was not landed (run V, runs/r12_clock_power_attempt.rst). Even a clock tree with
   no power above the unit gates would leave 42 to 43%.
 - Liberty model, reg_ack: the slow model's rising clock-to-output is 2.07 ps (0.69%) faster than the routed
-  netlist's, beyond 2 ps. The interpolation of the model's table explains a few tenths of a ps; the rest is most
-  likely the port wire's resistance, which the model holds as a lumped pin capacitance, but that split was not
-  measured (runs/r16_release_1_0.rst). Not a sign-off target, so it has no pending row.
+  netlist's, beyond 2 ps. Cause: the model holds the port wire (Rpi 0.961 kohm) as a lumped pin capacitance and
+  leaves out part of its 7.03 ps RC delay; the shortfall of all four outputs grows with that resistance
+  (runs/r16_release_1_0.rst). A shorter wire to reg_ack's pin would change the layout, so it is left; not a
+  sign-off target, so it has no pending row.
 - CI time: 1,409 s at 309808d (1,955 s at 566c37b) against the 20-minute aim; the flow through global placement
   alone takes about 24 minutes on this machine kind (see Use). Not a sign-off target, so it has no pending row.
 
