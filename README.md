@@ -95,11 +95,15 @@ Closed:
   abstract LEF, a Liberty model a corner, netlist, SPEF, SDC, pin order, bump list, power and IR reports) into
   build/flow/handoff, and fails if any step fails. Runs N, R and S ran it from clean checkouts of the frozen RTL,
   runs R and S without a stop.
-- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S, T, W and X, runs S
-  and X from clean checkouts.
+- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S, T, W, X and Z, runs
+  S, X and Z from clean checkouts.
+- Release 1.0 (runs/r16_release_1_0.rst): run Z from a clean checkout of 60fc874, with the lock, the die-area goal
+  and the record check against runs/signoff.csv compared, equal to run X in every recorded figure; hand-off views
+  compared (Liberty arcs against the routed netlist at each corner, abstract LEF read back against the pin order
+  and the DEF), each comparison seen to fail on a broken input.
 - Hold margin inside the block: +9.5 ps at FF in runs W and X, against +3.8 ps in run S, for the top's flat timing.
 - Frozen outline: fixed die and core in the floorplan stage, equal to run X's database; the die-area goal of the
-  locked limits passes on run X's database (runs/r15_closure.rst).
+  locked limits passes on run X's database (runs/r15_closure.rst) and in run Z's full sign-off run.
 - Size plan: 113,067 placed cells at K = 3, the smallest allowed, where the requirements estimate about 50,000.
   The specification's Units table derives it and its Budgets table carries it, so the count is no longer pending.
 - Power workloads: the idle, partial-load and full-load runs are stated in the specification's Power workloads
