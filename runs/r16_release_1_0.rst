@@ -108,9 +108,12 @@ the four partial-load inputs are accepted at line rate, but at fanout 8 they off
 Checked only in part
 --------------------
 
-- DRC: the deck runs on 84 of the die's 416 windows in each draw. Run Z's default draw passed. With the draws on
-  run W's GDS, whose geometry runs X and Z repeat, 303 of the 416 windows have been drawn; 113 have not, 81 of them
-  in the four rows over the SRAMs (runs/r14_clean_run_x.rst).
+- DRC: the deck runs on 84 of the die's 416 windows in each draw. Run Z's default draw passed, and after the run
+  ``signoff run signoff/snowdon_mcs.toml --only drc --seed N -j 3`` for N = 2 to 9, four at a time on run Z's GDS,
+  passed in every draw (21 to 29 minutes each). They draw the same windows as on run W's GDS
+  (scripts/drc_window_count.py: 145 after seed 2, as there) and cover 287 of the 416 windows. With seeds 10 and
+  11 on run W's GDS, whose geometry runs X and Z repeat, 303 have been drawn; 113 have not, 81 of them in the four
+  rows over the SRAMs (runs/r14_clean_run_x.rst), and those were not checked.
 - Equivalence: 123 of the 36,166 compare points of the RTL-to-netlist check rest on random simulation instead of a
   proof.
 - SRAMs: their views are typical only and their layout is empty (black boxes taken as their LEF pins by DRC and
