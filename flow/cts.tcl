@@ -401,10 +401,230 @@ foreach net [$block getNets] {
 puts "$far_buffers buffers for far clock sinks"
 
 # PORT REGISTERS
-# Last of the tree's own steps, because the SRAM taps and the far-sink buffers move registers too.
+# Among the last of the tree's own steps, because the SRAM taps, the far-sink buffers and the delay elements move
+# registers too. The port gates then keep their delay above them.
 estimate_parasitics -placement
 proc refresh_parasitics {} { estimate_parasitics -placement }
+
+# DELAY ELEMENTS
+# The balancing above builds its delay from BUFx12, in chains whose buffers each drive one nearby pin. A BUFx2 gives
+# nearly the same delay there for a sixth of the internal power, so every such buffer becomes a BUFx2 once the tree
+# is final. The BUFx2 is a few ps faster with its lighter load, so each chain is then brought back to the mean
+# arrival that its registers had before: BUFx2 are added at its foot, or removed from it, outer chains first.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set wide_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set element_delay 20.0               ;# ps at SS, one BUFx2 driving the next
+set element_reach [expr {15 * [$block getDbUnitsPerMicron]}]
+
+proc sinks_of {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { lappend sinks $iterm } }
+  return $sinks
+}
+
+proc is_delay_element {inst} {
+  global element_reach
+  if {![regexp {(^|/)(delaybuf|clock_trim|port_clock|delay_extra)_} [$inst getName]]} { return 0 }
+  if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  set sinks [sinks_of [[$inst findITerm Y] getNet]]
+  if {[llength $sinks] != 1} { return 0 }
+  lassign [$inst getLocation] x y
+  lassign [[[lindex $sinks 0] getInst] getLocation] sink_x sink_y
+  expr {abs($sink_x - $x) + abs($sink_y - $y) <= $element_reach}
+}
+
+# Chains, each listed from its top.
+set chains {}
+foreach inst [$block getInsts] {
+  if {![is_delay_element $inst]} continue
+  set upper [driver_inst [[$inst findITerm A] getNet]]
+  if {$upper ne "" && [is_delay_element $upper]} continue
+  set chain [list $inst]
+  while 1 {
+    set next [[lindex [sinks_of [[[lindex $chain end] findITerm Y] getNet]] 0] getInst]
+    if {![is_delay_element $next]} break
+    lappend chain $next
+  }
+  lappend chains $chain
+}
+
+lassign [arrivals_below] below_before
+set swapped 0
+foreach chain $chains {
+  foreach inst $chain {
+    $inst swapMaster $delay_master
+    incr swapped
+  }
+}
+puts "[llength $chains] delay chains, $swapped buffers made BUFx2"
+
+set extended 0
+set shortened 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  refresh_parasitics
+  lassign [arrivals_below] below_now
+  set changed {}
+  set corrected 0
+  set order {}
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set top [lindex $chains $index 0]
+    if {![dict exists $below_before $top] || ![dict exists $below_now $top]} continue
+    lappend order [list [llength [dict get $::ancestors [$top getName]]] $index]
+  }
+  foreach entry [lsort -integer -index 0 $order] {
+    set index [lindex $entry 1]
+    set chain [lindex $chains $index]
+    set top [lindex $chain 0]
+    set skip 0
+    foreach name [dict get $::ancestors [$top getName]] { if {$name in $changed} { set skip 1 } }
+    if {$skip} continue
+    set shift [expr {[mean [dict get $below_now $top]] - [mean [dict get $below_before $top]]}]
+    set count [expr {int(round($shift / $element_delay))}]
+    if {$count < 0} {
+      set foot [lindex $chain end]
+      set foot_pin [lindex [sinks_of [[$foot findITerm Y] getNet]] 0]
+      lassign [$foot getLocation] x y
+      for {set added_here 0} {$added_here < -$count} {incr added_here} {
+        set buffer [odb::dbInst_create $block $delay_master delay_extra_$extended]
+        set net [odb::dbNet_create $block delay_extra_net_$extended]
+        $net setSigType CLOCK
+        $foot_pin disconnect
+        $foot_pin connect $net
+        [$buffer findITerm A] connect [[[lindex $chain end] findITerm Y] getNet]
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend chain $buffer
+        incr extended
+      }
+    } elseif {$count > 0} {
+      set count [expr {min($count, [llength $chain] - 1)}]
+      if {!$count} continue
+      for {set removed 0} {$removed < $count} {incr removed} {
+        bypass [lindex $chain end]
+        set chain [lrange $chain 0 end-1]
+        incr shortened
+      }
+    } else {
+      continue
+    }
+    lset chains $index $chain
+    foreach inst $chain { lappend changed [$inst getName] }
+    incr corrected
+  }
+  puts [format "pass %d: %d chains corrected; so far %d BUFx2 added, %d removed" $pass $corrected $extended $shortened]
+  if {!$corrected} break
+}
+refresh_parasitics
+
 source flow/port_clocks.tcl
+
+# DELAY BELOW THE GATES
+# A chain in front of a gate's clock pin runs whenever the branch above the gate runs. Moved below the gate, it runs
+# only while the gate is open, and the registers keep about the same arrival. The gate's clock pin then arrives
+# earlier by the chain's delay, so a chain moves only where the enable has that much setup slack and enable_margin
+# more. The foot of a moved chain drives the gate's branch and becomes a BUFx12. A chain whose top lies more than
+# element_reach from the gate stays, because its source net would then carry the wire to the gate.
+set enable_margin 25.0
+
+proc front_chain {gate} {
+  set chain {}
+  set net [[$gate findITerm CLK] getNet]
+  while {[llength [sinks_of $net]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [[$driver getMaster] getName] ne "BUFx2_ASAP7_75t_L" || ![is_delay_element $driver]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+set port_gates {}
+foreach inst $registers {
+  foreach gate [gates_above [$inst findITerm CLK]] { lappend port_gates [$gate getName] }
+}
+lassign [arrivals_below] below_before
+sta::worst_slack_cmd max
+set moved_gates {}
+set moved_elements 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  if {[$gate getName] in $port_gates} continue
+  set chain [front_chain $gate]
+  if {![llength $chain]} continue
+  set top [lindex $chain end]
+  lassign [$gate getLocation] x y
+  lassign [$top getLocation] top_x top_y
+  if {abs($top_x - $x) + abs($top_y - $y) > $element_reach} continue
+  set chain_delay [expr {[late_arrival [$gate findITerm CLK]] - [late_arrival [$top findITerm A]]}]
+  set enable_slack [get_property [sta::find_pin [string map {\\ {}} "[$gate getName]/ENA"]] slack_max]
+  if {$enable_slack eq "INF" || $enable_slack < $chain_delay + $enable_margin} continue
+
+  set clock_pin [$gate findITerm CLK]
+  set gated_pin [$gate findITerm GCLK]
+  set foot [lindex $chain 0]
+  set foot_net [$clock_pin getNet]
+  set source_net [[$top findITerm A] getNet]
+  set branch [$gated_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $source_net
+  [$foot findITerm Y] disconnect
+  odb::dbNet_destroy $foot_net
+  $gated_pin disconnect
+  [$foot findITerm Y] connect $branch
+  set head [odb::dbNet_create $block gate_delay_net_[llength $moved_gates]]
+  $head setSigType CLOCK
+  $gated_pin connect $head
+  [$top findITerm A] disconnect
+  [$top findITerm A] connect $head
+  foreach element $chain {
+    $element setLocation $x $y
+    $element setPlacementStatus PLACED
+  }
+  if {[llength [sinks_of $branch]] > 1} { $foot swapMaster $wide_master }
+  lappend moved_gates $gate
+  incr moved_elements [llength $chain]
+}
+puts "[llength $moved_gates] gates with $moved_elements delay elements moved below them"
+
+# The gate now drives one element and the foot drives the branch, so the branch's registers move by a few ps. A
+# branch more than half an element off its old mean gains or loses elements next to the gate.
+refresh_parasitics
+lassign [arrivals_below] below_after
+set corrected 0
+foreach gate $moved_gates {
+  if {![dict exists $below_before $gate] || ![dict exists $below_after $gate]} continue
+  set shift [expr {[mean [dict get $below_after $gate]] - [mean [dict get $below_before $gate]]}]
+  set head [[$gate findITerm GCLK] getNet]
+  if {$shift > $element_delay / 2} {
+    set next [[lindex [sinks_of $head] 0] getInst]
+    if {[[$next getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+      bypass $next
+      incr corrected
+    }
+  } elseif {$shift < -$element_delay / 2} {
+    lassign [$gate getLocation] x y
+    for {set index 0} {$index < int(round(-$shift / $element_delay))} {incr index} {
+      set buffer [odb::dbInst_create $block $delay_master delay_extra_$extended]
+      set net [odb::dbNet_create $block delay_extra_net_$extended]
+      $net setSigType CLOCK
+      set gated_pin [$gate findITerm GCLK]
+      set old [$gated_pin getNet]
+      $gated_pin disconnect
+      $gated_pin connect $net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $old
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr extended
+    }
+    incr corrected
+  }
+}
+puts "$corrected moved branches corrected"
+refresh_parasitics
+lassign [port_offsets $registers] mean offsets
+report_port_offsets "with the delay elements" $offsets
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE

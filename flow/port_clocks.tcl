@@ -8,7 +8,7 @@
 # the parasitics after each pass.
 
 set port_bound 30.0             ;# ps at SS, leaving room for the routed tree and the faster corners
-set port_step 18.0              ;# ps at SS, one BUFx12 beside the gate (run K: 17 to 19 ps)
+set port_step 18.0              ;# ps at SS, one delay element beside the gate (run K: 17 to 19 ps with BUFx12)
 set port_reach 40.0             ;# um, the farthest driver that a single register may move up to
 
 # Registers on port paths, found through the netlist: forward from the inputs and back from the outputs through
@@ -118,13 +118,13 @@ proc move_up {clock_pin {reach inf}} {
   return $upper
 }
 
-# Puts a chain of BUFx12 beside a clock pin's cell, in front of the pin.
+# Puts a chain of delay elements beside a clock pin's cell, in front of the pin.
 proc delay_clock_pin {clock_pin count} {
   global delay_buffers
   set block [ord::get_db_block]
-    lassign [[$clock_pin getInst] getLocation] x y
+  lassign [[$clock_pin getInst] getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] port_clock_$delay_buffers]
+    set buffer [odb::dbInst_create $block $::delay_master port_clock_$delay_buffers]
     set net [odb::dbNet_create $block port_clock_net_$delay_buffers]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$clock_pin getNet]
