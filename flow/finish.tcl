@@ -1,7 +1,7 @@
 set corners {slow fast}
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage 5_eco_swap.odb
+load_stage 5_eco_vt.odb
 source flow/scan_timing.tcl
 
 # Both scan controls are constants in every sign-off mode, so the hold of their own paths into SE pins and gate

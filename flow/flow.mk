@@ -23,7 +23,7 @@ RTL = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".jo
 SDC = constraints/func.sdc constraints/flow.sdc
 
 .PHONY: synth synth-trial floorplan pdn power-sources scan global_place stitch place cts global_route route final \
-  gds eco eco-swap handoff handoff-reports sram-power-views signoff clock-check check-floorplan check-floorplan-bad clean-flow FORCE
+  gds eco eco-swap eco-vt handoff handoff-reports sram-power-views signoff clock-check check-floorplan check-floorplan-bad clean-flow FORCE
 
 # CONTENT STAMPS
 # Each stage depends on build/flow/STAGE.inputs, the sha256 sums of the files that it reads. The stamp is rewritten
@@ -41,6 +41,7 @@ INPUTS_global_route = flow/global_route.tcl flow/scan_timing.tcl $(COMMON)
 INPUTS_detail_route = flow/detail_route.tcl flow/scan_timing.tcl $(COMMON)
 INPUTS_eco = flow/eco.tcl flow/scan_timing.tcl $(COMMON)
 INPUTS_eco_swap = flow/eco_swap.tcl flow/eco_apply.tcl flow/scan_timing.tcl $(COMMON)
+INPUTS_eco_vt = flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/scan_timing.tcl $(COMMON)
 INPUTS_finish = flow/finish.tcl flow/scan_timing.tcl $(COMMON)
 
 FORCE:
@@ -145,10 +146,18 @@ $(FLOW_DIR)/5_eco_swap.odb: $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/eco_swap.inputs
 	$(call stage,eco_swap)
 	$(call stage,eco_apply)
 
+# The threshold stage moves cells with slack one threshold voltage up (SLVT to LVT, LVT to RVT) for leakage, with the
+# same outlines and pins, so again no wire moves. Every endpoint keeps its setup and hold slack, or 10 ps where it
+# had more, at SS and FF.
+eco-vt: $(FLOW_DIR)/5_eco_vt.odb
+$(FLOW_DIR)/5_eco_vt.odb: $(FLOW_DIR)/5_eco_swap.odb $(FLOW_DIR)/eco_vt.inputs
+	$(call stage,eco_vt)
+	$(call stage,eco_vt_apply)
+
 # The final stage fills the rows and writes the database, DEF, netlist, parasitics and layout picture, then streams
 # the GDS beside the DEF.
 final gds: $(FLOW_DIR)/final.gds
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/5_eco_swap.odb $(FLOW_DIR)/finish.inputs
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/5_eco_vt.odb $(FLOW_DIR)/finish.inputs
 	$(call stage,finish)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
