@@ -86,4 +86,22 @@ Z     60fc874      release 1.0: make signoff    +0.00256 0.0       +0.0095   0  
                    threads, 2 h 57 min; SIGNOFF
                    PASS with lock and record
                    compared; run X's figures
+AA    6feb2f0      run Z's stage inputs again,  +0.00256 0.0       +0.0095   0        n/a   n/a     n/a        r17_power_recovery
+                   12 threads, to GDS: run Z's
+                   figures and swaps; power by
+                   part at global route and
+                   routed (before)
+AB    (not         BUFx2 delay buffers before   -0.044   n/a       n/a       0        n/a   n/a     n/a        r17_power_recovery
+      committed)   balancing, chains below
+                   gates; global route repair
+                   stuck at -44 ps, stopped
+AC    (not         clock tree step only: BUFx2  n/a      n/a       n/a       n/a      n/a   n/a     n/a        r17_power_recovery
+      committed)   on the final tree, chains
+                   corrected by their foot
+                   pins, then by the registers
+                   below them
+AD    80281db      BUFx2 delay elements on the  -0.00249 -0.0051   -0.0693   0        n/a   n/a     n/a        r17_power_recovery
+                   final tree, 28 chains below
+                   their gates; global route,
+                   8 threads; 8.50 mW, 52.6%
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

@@ -1,0 +1,130 @@
+Power recovery for release 1.1: delay elements and threshold voltages
+=====================================================================
+
+Release 1.0 (run Z) draws 10.88 mW of standard-cell power at full load, 5.88 mW at partial load (54.1%) and
+1.03 mW idle, and about 70% of it is clock power. This record covers the recovery that keeps the frozen RTL, the
+outline and the locked testbench: smaller delay elements in the clock tree, some of them moved below their gates,
+and a stage that moves cells with slack to a higher threshold voltage. Every power figure here is of standard
+cells at the typical corner from ``scripts/power_ratios.tcl`` with the bench's idle, partial-load and full-load
+activity on the netlist of the stage named. The activity rests in part on the SRAMs' typical-only views, so the
+figures are estimates in that sense. Aim and bar, which are ours and not the specification's limits:
+
+- aim: full-load standard-cell power 10% below run Z's, at most 9.79 mW;
+- bar for a release: lower than run Z's at partial and full load, idle not higher, the partial-load ratio not
+  above 54.1%, and everything else of release 1.0 held (SIGNOFF PASS with the lock and the die-area goal, setup
+  slack >= 0 at SS, the +9.5 ps hold margin at FF, port skew, clock slew, IR drop, SLVT share at most 19.35%,
+  gated flops, scan and the hand-off checks).
+
+The testbench is now among the locked files. ``signoff lock`` on the project at 645b0b8:
+
+.. code-block:: text
+
+   pass files: 0 of 7 locked files are missing or changed
+   pass pending: 0 pending rows are not on the locked list
+   LOCK PASS
+
+Run Z's tree by instance
+------------------------
+
+``scripts/clock_buffers.tcl`` counts the clock buffers of a database by part (the parts of the power check: the
+nearest clock gate above a buffer decides) and by the stage step that made them. On run AA's routed database,
+which is run Z's layout (below), every one of the 2,418 clock buffers is a BUFx12:
+
+========================== =========== ======= ============
+part                       kind        buffers single load
+========================== =========== ======= ============
+ahead of the gates         tree        31      6
+ahead of the gates         tree delay  19      19
+root gate to unit gates    tree        26      8
+root gate to unit gates    tree delay  114     83
+root gate to unit gates    branch trim 50      45
+root gate to unit gates    port trim   16      16
+root gate to unit gates    SRAM tap    12      8
+below the slice gates      tree        187     44
+below the slice gates      tree delay  129     115
+below the slice gates      branch trim 27      27
+below the unit gates       tree        1,807   11
+========================== =========== ======= ============
+
+- The tree builder's delay buffers, the branch trims of the gated-branch balancing and the port trims are chains
+  of BUFx12, each buffer driving the next or one clock pin beside it. They are only delay, and there are 297 such
+  single-load buffers in the parts that run whenever any input is busy or always (ahead of the gates, root gate
+  to unit gates, below the slice gates).
+- A third of the tree builder's delay buffers carry a module prefix in their names
+  (``u_matcher/.../delaybuf_21_clk``). Attempt C (r12_clock_power_attempt) matched ``delaybuf*`` and missed them.
+- The 1,807 leaf buffers below the unit gates drive 7 to 10 flops each and run only while their unit gate is
+  open (0.89 mW at full load, routed). They stay as they are in this round.
+
+What was tried
+--------------
+
+Run AB (not committed) took attempt C's change again, BUFx2 for the tree builder's delay buffers before the
+gated-branch balancing, and moved each gate's delay chain below the gate. Global route's repair stopped at
+-44.2 ps on 944 endpoints and the run was stopped. The launch path showed the cause: a BUFx12 at the foot of a
+chain now drove 44 clock pins (136 fF, 165 ps slew). With BUFx2 in the chains, the balancing's rule that no clock
+pin moves onto a BUFx2 sent the late gates further up the tree, onto the few BUFx12 left, and the moved chains'
+gates pulled the wire to the gate onto their source nets.
+
+The change kept (80281db) leaves the balancing as it was, so the tree has run Z's topology up to the port-register
+step, and works on the finished tree:
+
+- Delay elements: every buffer of the tree builder's chains, the branch trims and the port trims that drives one
+  pin within 15 um becomes a BUFx2 (283 on run Z's placement). A BUFx2 is 5 to 8 ps faster than a BUFx12 with its
+  light load, so a first trial left the registers -42 to +38 ps from their run Z arrivals. Each chain is now
+  brought back to the mean arrival of the registers below it, outer chains first, by BUFx2 added at its foot (83
+  in two passes). The port-register balancing then runs on this tree and builds its own delay of BUFx2.
+- Delay below the gates: a gate whose clock pin is fed by a chain of such BUFx2, whose chain starts within 15 um
+  of the gate, and whose enable has the chain's delay plus 25 ps of setup slack, gets the chain below it, where it
+  runs only while the gate is open. The port gates keep theirs. 28 gates with 46 elements moved; the branches
+  more than half an element off their former mean were corrected (10).
+
+Port registers after the tree step lie from -19.5 to +25.0 ps of the mean at SS (run Z's tree step: -15.2 to
++27.6 ps).
+
+Run AD, 80281db from run AA's placement to global route on 8 threads, against run AA at global route, placement
+parasitics, mW:
+
+=============================================== ========================= =========================
+part                                            run AA: idle/partial/full run AD: idle/partial/full
+=============================================== ========================= =========================
+clock tree ahead of the gates                   0.282 / 0.282 / 0.282     0.200 / 0.200 / 0.200
+clock tree from the root gate to the unit gates 0.002 / 1.621 / 1.621     0.001 / 0.976 / 0.976
+clock tree below the slice gates                0.003 / 0.512 / 2.322     0.002 / 0.392 / 1.697
+clock tree below the unit gates                 0.019 / 0.407 / 0.797     0.020 / 0.409 / 0.804
+clock gates                                     0.001 / 0.104 / 0.207     0.001 / 0.102 / 0.200
+standard cells                                  0.932 / 5.314 / 9.844     0.850 / 4.468 / 8.498
+partial-load ratio                              54.0%                     52.6%
+=============================================== ========================= =========================
+
+The flops and logic parts move by under 0.01 mW. Timing at global route, against run AA: setup -2.49 ps (TNS
+-5.1 ps) against +0.18 ps, hold -69.3 ps against -41.6 ps before the ECO stage, 5,912 hold buffers against
+5,540, no overflow.
+
+Threshold stage
+---------------
+
+``flow/eco_vt.tcl`` runs on the routed database after the SLVT swap stage, on extracted parasitics with the SS and
+FF views. It moves cells one threshold step up (SLVT to LVT, LVT to RVT) in three passes, at worst setup slacks
+through the cell of 120, 60 and 30 ps (SLVT) and 160, 80 and 40 ps (LVT). After each pass every endpoint must keep
+its setup and hold slack at SS and FF, or 10 ps where it had more, and steps are taken back along the worst path
+of each endpoint below its floor; a last check on fresh delays takes back what still falls short.
+``flow/eco_vt_apply.tcl`` makes the chosen swaps on the database in a session without libraries, as the SLVT swap
+stage does. Flops keep their threshold voltage: the RVT flops' clock pins are 3% lighter, and a trial with them
+moved shifted clock arrivals enough that about 910 endpoints fell below their floors.
+
+On run AA's routed database (run Z's layout), 4 threads, 6 min 47 s:
+
+==================================== ======================== =======================
+figure                               before                   after
+==================================== ======================== =======================
+cells moved up                       n/a                      29,628
+SLVT to RVT, SLVT to LVT, LVT to RVT n/a                      16,856, 3,543, 9,229
+SLVT / LVT / RVT cells               21,874 / 24,769 / 66,424 1,475 / 19,083 / 92,509
+SLVT share                           19.35%                   1.30%
+leakage at SS, all cells             3.557 mW                 2.257 mW
+leakage at TT, standard cells        0.285 mW                 0.075 mW
+worst setup at SS                    +2.56 ps                 +3.73 ps
+worst hold at FF                     +9.50 ps                 +9.50 ps
+==================================== ======================== =======================
+
+``eco_vt_apply.tcl`` fails on a list that names a missing instance or a wrong master (tried once each).
