@@ -387,8 +387,19 @@ and gate-enable flops, the 16 ``desc_ready`` flops and the synchronizers stay un
 Port budgets count from the mean clock arrival, so every register on a path from or to a data port (1,765 of them)
 must be clocked within 5% of the period, 55.6 ps, of the mean arrival of all ``clk`` registers at every corner.
 The tree stage first balances the gated branches towards that mean. It then looks at the port registers alone: a
-gate whose port registers are all early gets BUFx12 cells in front of its clock pin, a gate whose port registers
+gate whose port registers are all early gets delay elements in front of its clock pin, a gate whose port registers
 are all late moves one buffer up the tree, and single registers left outside 30 ps at SS are moved the same way.
+
+The delay that balances the branches is built of chains of buffers, each driving one pin beside it. Once the tree
+is final, every such buffer is a BUFx2, which gives about the delay of a BUFx12 there for a sixth of its internal
+power, and each chain is brought back to the mean arrival of its registers with BUFx2 added at its foot. A chain in
+front of a gate whose enable has the chain's delay and 25 ps of setup slack to spare is placed below the gate
+instead, so that it runs only while the gate is open. The port gates keep their delay above them.
+
+After routing, a stage moves every cell with setup slack to spare one threshold voltage up (SLVT to LVT, LVT to
+RVT) to save leakage. Each endpoint keeps its setup and hold slack at SS and FF, or 10 ps where it had more. The
+clock network, the clock gates and the flops keep their threshold voltage, because the RVT flops' clock pins are
+3% lighter and would move the clock arrivals.
 
 A slice is busy while its capture or hold register is full, any of its heads is valid, any of its regions holds an
 entry, one of its own SRAM accesses is in flight, or a record write-back or a grant is pending. The other input of

@@ -89,7 +89,10 @@ if {[llength $changed]} {
   }
   check_placement -verbose
 
-  global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_congestion.rpt
+  # The incremental route left congestion around the new cells in run AE (GRT-0116). Every wire is routed again
+  # below anyway, so the whole design gets a fresh global route, which must end without overflow.
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_report_file $flow_dir/reports/eco_congestion.rpt
 
   # DETAILED ROUTE
   # The router did not keep the wires of untouched nets apart from its own: with only the changed nets unrouted,
