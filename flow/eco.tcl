@@ -39,11 +39,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # The full detailed route below moves the parasitics again. In run K it took setup from the repaired 0 to -6.7 ps
-# and hold from +5 to -1.7 ps, so setup aims 10 ps beyond zero. Hold aims 16 ps beyond: in run S the reroute took
-# it from the repaired +10 to +3.8 ps, and a flat timing run at the top reads hold inside a block 4 to 6 ps worse
-# than the block alone, so about 10 ps are kept inside.
+# and hold from +5 to -1.7 ps, so setup aims 10 ps beyond zero. Hold aims 20 ps beyond: the reroute took it from
+# the repaired +10 to +3.8 ps in run S and from +16 to +6.6 ps at an SRAM data pin in run AE, and a flat timing run
+# at the top reads hold inside a block 4 to 6 ps worse than the block alone, so about 10 ps are kept inside.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 16 -verbose
+repair_timing -hold -hold_margin 20 -verbose
 
 # Hold misses that repair_timing leaves get one buffer in front of the capturing pin, up to three rounds.
 set hold_buffer BUFx2_ASAP7_75t_L

@@ -76,12 +76,27 @@ proc twin {master} {
   dict get $twins $master
 }
 
+# Cells on paths from and to the data ports also keep theirs. Sign-off times a port path from a reference register
+# at the mean clock arrival that it picks itself, which can lie 15 ps from the one that this session's constraints
+# pick, so a floor kept here is no floor there (run AE: -6.6 ps from desc_valid to root_enable at sign-off).
+set port_cells [dict create]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk|clk_reg|scan_en|test_mode|rst_n|rst_reg_n)$} [get_full_name $port]]} { lappend data_inputs $port }
+}
+foreach cell [concat [get_fanout -from $data_inputs -flat -only_cells] \
+  [get_fanin -to [all_outputs] -flat -only_cells]] {
+  dict set port_cells [get_full_name $cell] 1
+}
+puts "[dict size $port_cells] cells on port paths keep their threshold voltage"
+
 set eligible [dict create]
 set flop_masters {}
 foreach cell [sta::network_leaf_instances] {
   set inst [sta::sta_to_db_inst $cell]
   set master [[$inst getMaster] getName]
   if {[$inst isDoNotTouch] || [regexp {^(ICG|TIE|TAPCELL|FILLER|DECAP)} $master] || [twin $master] eq ""} continue
+  if {[dict exists $port_cells [get_full_name $cell]]} continue
   set flop [regexp {^(DFF|SDF|DHL|DLL)} $master]
   set on_clock 0
   foreach iterm [$inst getITerms] {

@@ -128,3 +128,64 @@ worst hold at FF                     +9.50 ps                 +9.50 ps
 ==================================== ======================== =======================
 
 ``eco_vt_apply.tcl`` fails on a list that names a missing instance or a wrong master (tried once each).
+
+Run AE: the record run
+----------------------
+
+Run AE is ``make signoff NUM_CORES=12 SIGNOFF_RECORD=--record`` at 645b0b8 on run AA's build folder, so that every
+stage from the clock tree on ran again (the stages before it have the same inputs as run Z). Its ECO stage stopped
+once on congestion left by the incremental global route after the repairs (GRT-0116). Since the stage removes and
+routes every wire again anyway, it now gives the whole design a fresh global route after the repairs, which must
+end without overflow (a8864e4); the run went on from the ECO stage and its detailed route left 0 markers.
+
+Standard-cell power, routed netlist with its SPEF (own power check), mW:
+
+=============================================== ========================= =========================
+part                                            run AA: idle/partial/full run AE: idle/partial/full
+=============================================== ========================= =========================
+clock tree ahead of the gates                   0.369 / 0.369 / 0.369     0.292 / 0.292 / 0.292
+clock tree from the root gate to the unit gates 0.002 / 1.866 / 1.866     0.001 / 1.229 / 1.229
+clock tree below the slice gates                0.003 / 0.604 / 2.719     0.002 / 0.483 / 2.094
+clock tree below the unit gates                 0.019 / 0.453 / 0.887     0.020 / 0.455 / 0.894
+clock gates                                     0.001 / 0.109 / 0.228     0.001 / 0.107 / 0.222
+logic, head stages                              0.161 / 0.539 / 1.348     0.019 / 0.389 / 1.192
+logic, matcher                                  0.090 / 0.503 / 0.941     0.029 / 0.416 / 0.835
+standard cells                                  1.027 / 5.884 / 10.877    0.617 / 4.678 / 9.146
+ratios, idle and partial                        9.4%, 54.1%               6.7%, 51.1%
+=============================================== ========================= =========================
+
+The clock parts fall by 1.34 mW at full load, and the logic parts fall at every load, most of it leakage of the
+cells that the threshold stage moved up. Full-load standard-cell power is 9.15 mW, 15.9% below run Z's 10.88 mW,
+so the aim (at most 9.79 mW) is met in this run. Partial load falls to 4.68 mW (51.1%), idle to 0.62 mW (6.7%).
+The threshold stage moved 29,636 cells up (SLVT share 19.19% to 1.19%; leakage at SS 3.54 to 2.24 mW) in about
+8 minutes. Most of the 0.41 mW taken off idle power is its leakage saving, so the stage stays.
+
+Sign-off, against run Z:
+
+=========================== ================= =================
+figure                      run Z             run AE
+=========================== ================= =================
+verdict                     SIGNOFF PASS (29) SIGNOFF FAIL: slack
+setup at SS                 +2.56 ps          -6.59 ps
+hold at FF                  +9.50 ps          +5.23 ps
+power (SRAMs 24.8 mW)       35.71 mW          33.93 mW
+port skew                   45.2 ps           44.2 ps
+clock slew                  49.4 ps           41.3 ps
+IR drop                     1.33%             1.32%
+placed cells                113,067           113,914
+SLVT share                  19.35%            1.19%
+=========================== ================= =================
+
+Every other check passed: lock, goals, DRC, LVS, routing, clocks, IR and the rest. Two things miss the bar:
+
+- Setup: one endpoint, ``desc_valid[15]`` to ``root_enable``, misses by 6.6 ps. The threshold stage had moved two
+  cells of that path up (``_1044_`` and ``input1031``, LVT to RVT) while the endpoint kept its floor in the stage's
+  own timing, which reported +8.9 ps at the final stage. Sign-off times port paths from a reference register at the
+  mean clock arrival that it picks itself, and the stage's constraints picked another one, about 15 ps away. The
+  threshold stage now leaves every cell on a path from or to a data port at its threshold voltage (9,580 cells in
+  the input cones, 2,206 in the output cones).
+- Hold: +5.23 ps at FF at sign-off, against the +9.5 ps that the integration notes give the top. The ECO stage's
+  hold repair aims 16 ps beyond zero; its reroute took the worst endpoint, an SRAM data pin, to +6.6 ps, and the
+  fill to +5.2 ps. The hold aim is raised to 20 ps.
+
+runs/signoff.csv is not renewed from this run. Both fixes are in run AF, which starts from run AE's detailed route.

@@ -104,4 +104,9 @@ AD    80281db      BUFx2 delay elements on the  -0.00249 -0.0051   -0.0693   0  
                    final tree, 28 chains below
                    their gates; global route,
                    8 threads; 8.50 mW, 52.6%
+AE    645b0b8,     record run on run AA's       -0.00659 -0.0066   +0.0052   0        0     113,914 14,939.4   r17_power_recovery
+      a8864e4      build, 12 threads; ECO
+                   reroute fixed once; SIGNOFF
+                   FAIL on one port path;
+                   9.15 mW, 51.1%, idle 6.7%
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================
