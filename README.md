@@ -20,6 +20,14 @@ views, in 2 hours 57 minutes. It gave **SIGNOFF PASS** with 29 checks passed, am
 outline's die-area goal and the record check against runs/signoff.csv. Its figures, cell counts by origin and
 own-check lines equal those recorded of runs W and X, and its floorplan database has run X's checksum.
 
+**Release 1.1, power recovery, in progress.** The clock tree's delay elements are now BUFx2, some of them below
+their gates, and a stage after routing moves cells with slack to a higher threshold voltage
+(runs/r17_power_recovery.rst). Record run AE (645b0b8 and a8864e4) took full-load standard-cell power from 10.88
+to 9.15 mW (-15.9%), partial load from 5.88 to 4.68 mW (51.1%) and idle from 1.03 to 0.62 mW (6.7%), but gave
+SIGNOFF FAIL on one port path (-6.6 ps) and a hold margin of +5.2 ps at FF against the +9.5 ps kept for the top.
+Both are fixed in the flow at ec69ce7; run AF, on those fixes, was not finished when these figures were written.
+Until a release run passes, release 1.0 below stays the release, and the figures in the table are release 1.0's.
+
 Signed off by the sign-off command: timing in both modes at every corner, clocks, DRC (in part, see below), LVS,
 routing, IR drop, power, equivalence, gate-level simulation, crossings, the bench with mutants and coverage, and
 the frozen outline. Not signed off: the project's own partial-load power check fails, 54.1% of full-load power
@@ -90,7 +98,8 @@ Closed:
   mutants, all in CI.
 - Every stage as a scripted step that saves its database: synthesis, floorplan, power grid, scan swap, global
   placement, scan stitching, placement, clock tree with port-register balancing, global route with hold repair,
-  detailed route, ECO, SLVT swaps, final (fill, netlist, parasitics, picture) and GDS.
+  detailed route, ECO, SLVT swaps, threshold steps for leakage, final (fill, netlist, parasitics, picture) and
+  GDS.
 - `make signoff` runs the sign-off command and the project's own checks, then writes the hand-off views (GDS,
   abstract LEF, a Liberty model a corner, netlist, SPEF, SDC, pin order, bump list, power and IR reports) into
   build/flow/handoff, and fails if any step fails. Runs N, R and S ran it from clean checkouts of the frozen RTL,
