@@ -189,3 +189,30 @@ Every other check passed: lock, goals, DRC, LVS, routing, clocks, IR and the res
   fill to +5.2 ps. The hold aim is raised to 20 ps.
 
 runs/signoff.csv is not renewed from this run. Both fixes are in run AF, which starts from run AE's detailed route.
+
+Run AF: the fixes on run AE's detailed route
+--------------------------------------------
+
+Run AF is ``make signoff NUM_CORES=12 SIGNOFF_RECORD=--record`` with the flow of ec69ce7, in a build folder that
+held only run AE's synthesized netlist and detailed route (``-o build/flow/5_route.odb``), so the ECO stage and
+every stage after it ran again. The ECO stage's hold repair at 20 ps inserted 1,157 hold buffers (run AE: 623),
+its reroute left 0 markers, and the worst hold at FF was +12.06 ps after it; one SLVT swap followed. The threshold
+stage kept 12,108 cells on port paths at their threshold voltage and moved 29,350 others up (SLVT share 18.53% to
+1.25%, leakage at SS 3.55 to 2.26 mW), with worst setup +3.11 to +4.24 ps and hold at FF unchanged. The final
+stage, after fill, read +4.24 ps setup and +9.39 ps hold, with 117,955 placed cells.
+
+Own power check on the routed netlist: 9.19 mW at full load, 4.70 mW at partial load (51.2%) and 0.62 mW idle
+(6.7%), so the aim is met with 0.60 mW to spare. The clock parts equal run AE's to 0.001 mW, and full-load power is
+0.044 mW above run AE's. Run AF places 4,041 cells more than run AE, of which 534 are the further ECO hold buffers;
+where the rest come from in the ECO stage was not read.
+
+Sign-off fails again on one endpoint, by 3.9 ps: ``desc_valid[13]`` to ``root_enable``. The threshold stage left
+this path alone, so the cause is not the threshold steps but the capture clock. ``root_enable`` is an ungated flop
+at the end of the chain of 19 delay elements ahead of the root gate, and at sign-off it is clocked 65 ps before the
+reference register (0.602 against 0.667 ns at SS), where the input budget of 450 ps counts from. The BUFx2 chain
+was brought back to its registers' mean arrival on placement estimates; routed, its elements give 19 ps each, and
+the rest of the tree, with its longer wires, got slower than estimated, which the chain of compact BUFx2 did not. In
+release 1.0 the same path was mended by the SLVT swap stage (``_1046_``). Here the flow's own timing, whose port
+budgets count from a reference register that its constraints choose, saw slack on it (+8.9 ps in run AE), so no
+stage mended it. Not yet tried: holding the delay chains ahead of the root gate and in front of the ungated port
+registers at BUFx12, or giving the swap stage the sign-off reference register.

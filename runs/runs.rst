@@ -109,4 +109,9 @@ AE    645b0b8,     record run on run AA's       -0.00659 -0.0066   +0.0052   0  
                    reroute fixed once; SIGNOFF
                    FAIL on one port path;
                    9.15 mW, 51.1%, idle 6.7%
+AF    ec69ce7      ECO hold aim 20 ps, port     -0.00391 -0.0039   +0.0094   0        0     117,955 15,234.0   r17_power_recovery
+                   paths kept in the threshold
+                   stage, from run AE's route;
+                   SIGNOFF FAIL on one port
+                   path; 9.19 mW, 51.2%
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================
