@@ -25,8 +25,8 @@ their gates, and a stage after routing moves cells with slack to a higher thresh
 (runs/r17_power_recovery.rst). Record run AE (645b0b8 and a8864e4) took full-load standard-cell power from 10.88
 to 9.15 mW (-15.9%), partial load from 5.88 to 4.68 mW (51.1%) and idle from 1.03 to 0.62 mW (6.7%), but gave
 SIGNOFF FAIL on one port path (-6.6 ps) and a hold margin of +5.2 ps at FF against the +9.5 ps kept for the top.
-Run AF, with the flow of ec69ce7 from run AE's detailed route, kept the hold margin (+9.4 ps at FF after fill,
-against +9.5 ps) and the power (9.19 mW full, 51.2% partial, 6.7% idle), but sign-off still fails on one port
+Run AF, with the flow of ec69ce7 from run AE's detailed route, brought the hold margin back to +9.4 ps at FF in
+sign-off's timing report (0.1 ps short of release 1.0's +9.5 ps) and kept the power (9.19 mW full, 51.2% partial, 6.7% idle), but sign-off still fails on one port
 path into the ungated ``root_enable`` flop (-3.9 ps), whose clock, at the end of the BUFx2 chain ahead of the root
 gate, arrives 65 ps before sign-off's reference register. Until a release run passes, release 1.0 below stays the
 release, and the figures in the table are release 1.0's.
