@@ -206,7 +206,7 @@ Own power check on the routed netlist: 9.19 mW at full load, 4.70 mW at partial 
 0.044 mW above run AE's. Run AF places 4,041 cells more than run AE, of which 534 are the further ECO hold buffers;
 where the rest come from in the ECO stage was not read.
 
-Sign-off's hold report at FF gives +9.4 ps, 0.1 ps short of release 1.0's +9.5 ps. Sign-off fails again on one
+Its verdict is SIGNOFF FAIL with 27 checks passed and slack failed. Sign-off's hold report at FF gives +9.4 ps, 0.1 ps short of release 1.0's +9.5 ps. Sign-off fails again on one
 endpoint, by 3.9 ps: ``desc_valid[13]`` to ``root_enable``. The threshold stage left
 this path alone, so the cause is not the threshold steps but the capture clock. ``root_enable`` is an ungated flop
 at the end of the chain of 19 delay elements ahead of the root gate, and at sign-off it is clocked 65 ps before the
