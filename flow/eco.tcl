@@ -1,12 +1,8 @@
 set corners {slow fast}
 source flow/setup.tcl
+source flow/routed_timing.tcl
 set ::clock_tree_built 1
-load_stage 5_route.odb
-source flow/scan_timing.tcl
-
-# Both scan controls are constants in every sign-off mode, so the hold of their own paths into SE pins and gate
-# test enables is no check there. The shift paths start at flops and keep theirs.
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+load_routed 5_route.odb
 set block [ord::get_db_block]
 
 # GLOBAL ROUTE
@@ -21,12 +17,10 @@ global_route -congestion_report_file $flow_dir/reports/eco_congestion_before.rpt
 # PARASITICS
 # Global-route estimates are made first, so that nets changed by the repairs below are estimated again. Every
 # other net keeps its extracted values, read over the estimates.
+source $platform/setRC.tcl
 estimate_parasitics -global_routing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/eco_before.spef
-read_spef -corner slow $flow_dir/eco_before.spef
-read_spef -corner fast $flow_dir/eco_before.spef
+extract_routed $flow_dir/eco_before.spef
+time_routed $flow_dir/eco_before.spef
 stage_report eco_before
 
 # CELLS BEFORE

@@ -1,17 +1,13 @@
 set corners {slow fast}
 source flow/setup.tcl
+source flow/routed_timing.tcl
 set ::clock_tree_built 1
-load_stage 5_eco.odb
-source flow/scan_timing.tcl
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+load_routed 5_eco.odb
 set block [ord::get_db_block]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/eco_swap_before.spef
-read_spef -corner slow $flow_dir/eco_swap_before.spef
-read_spef -corner fast $flow_dir/eco_swap_before.spef
+extract_routed $flow_dir/eco_swap_before.spef
+time_routed $flow_dir/eco_swap_before.spef
 stage_report eco_swap_before
 
 # THRESHOLD SWAPS

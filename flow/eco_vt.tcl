@@ -1,18 +1,14 @@
 set corners {slow fast}
 source flow/setup.tcl
+source flow/routed_timing.tcl
 set ::clock_tree_built 1
-load_stage 5_eco_swap.odb
-source flow/scan_timing.tcl
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+load_routed 5_eco_swap.odb
 set block [ord::get_db_block]
 
 # PARASITICS
 set start [clock seconds]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/eco_vt_before.spef
-read_spef -corner slow $flow_dir/eco_vt_before.spef
-read_spef -corner fast $flow_dir/eco_vt_before.spef
+extract_routed $flow_dir/eco_vt_before.spef
+time_routed $flow_dir/eco_vt_before.spef
 stage_report eco_vt_before
 
 # LEAKAGE AND THRESHOLD MIX BEFORE
@@ -77,8 +73,9 @@ proc twin {master} {
 }
 
 # Cells on paths from and to the data ports also keep theirs. Sign-off times a port path from a reference register
-# at the mean clock arrival that it picks itself, which can lie 15 ps from the one that this session's constraints
-# pick, so a floor kept here is no floor there (run AE: -6.6 ps from desc_valid to root_enable at sign-off).
+# at the mean clock arrival that it picks itself, one corner at a time, while this session's constraints pick one
+# register for both corners, so a floor kept here need not be one there (run AE: -6.6 ps from desc_valid to
+# root_enable at sign-off, with the constraints then read ahead of the parasitics).
 set port_cells [dict create]
 set data_inputs {}
 foreach port [all_inputs] {

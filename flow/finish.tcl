@@ -1,12 +1,8 @@
 set corners {slow fast}
 source flow/setup.tcl
+source flow/routed_timing.tcl
 set ::clock_tree_built 1
-load_stage 5_eco_vt.odb
-source flow/scan_timing.tcl
-
-# Both scan controls are constants in every sign-off mode, so the hold of their own paths into SE pins and gate
-# test enables is no check there. The shift paths start at flops and keep theirs.
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+load_routed 5_eco_vt.odb
 set block [ord::get_db_block]
 
 # FILL
@@ -16,16 +12,6 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 check_placement -verbose
 global_connect
 check_supply_pins
-
-# NAMES
-# Gate cloning names a copy after the original's full path, with a plain slash that no module of the hierarchy
-# matches, and a SPEF reader then finds none of its pins (STA-1650). The slash becomes an underscore.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match clone_* $name] || ![regsub -all {([^\\])/} $name {\1_} flat]} continue
-  puts "renamed $name to $flat"
-  $inst rename $flat
-}
 
 # OUTPUTS
 # The database and the DEF are written before extraction, which drops the router's patches.
@@ -40,11 +26,8 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $flow_dir/final.v
 
 # TIMING ON EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/final.spef
-read_spef -corner slow $flow_dir/final.spef
-read_spef -corner fast $flow_dir/final.spef
+extract_routed $flow_dir/final.spef
+time_routed $flow_dir/final.spef
 stage_report final
 
 # CELLS AND AREA

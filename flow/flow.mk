@@ -39,10 +39,10 @@ INPUTS_place = flow/place.tcl $(COMMON)
 INPUTS_cts = flow/cts.tcl flow/port_clocks.tcl $(COMMON)
 INPUTS_global_route = flow/global_route.tcl flow/scan_timing.tcl $(COMMON)
 INPUTS_detail_route = flow/detail_route.tcl flow/scan_timing.tcl $(COMMON)
-INPUTS_eco = flow/eco.tcl flow/scan_timing.tcl $(COMMON)
-INPUTS_eco_swap = flow/eco_swap.tcl flow/eco_apply.tcl flow/scan_timing.tcl $(COMMON)
-INPUTS_eco_vt = flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/scan_timing.tcl $(COMMON)
-INPUTS_finish = flow/finish.tcl flow/scan_timing.tcl $(COMMON)
+INPUTS_eco = flow/eco.tcl flow/routed_timing.tcl flow/scan_timing.tcl $(COMMON)
+INPUTS_eco_swap = flow/eco_swap.tcl flow/eco_apply.tcl flow/routed_timing.tcl flow/scan_timing.tcl $(COMMON)
+INPUTS_eco_vt = flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/routed_timing.tcl flow/scan_timing.tcl $(COMMON)
+INPUTS_finish = flow/finish.tcl flow/routed_timing.tcl flow/scan_timing.tcl $(COMMON)
 
 FORCE:
 $(FLOW_DIR)/%.inputs: FORCE
