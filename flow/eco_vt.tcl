@@ -308,6 +308,82 @@ while {1} {
   if {!$stepped_back} break
 }
 
+# HOLD MARGIN
+# The integration notes give the top +9.5 ps of hold inside the block at FF, and the ECO stage's reroute can leave
+# an endpoint below it: +9.20 ps at an SRAM data pin in run AG, on a path of two RVT cells after an LVT flop. The
+# flop that launches the worst hold path of each endpoint below hold_target at FF therefore takes its twin one
+# step up, and keeps it only if the endpoint gains and every setup path through the flop keeps min(its slack,
+# 10 ps) at both corners. The flops are left out above because hundreds of lighter clock pins shifted the clock
+# arrivals; one flop changes its clock net's load by about 0.02 fF. The 2.5 ps above 9.5 ps allow for the final
+# stage. A flop that fails its check is not tried again, and an endpoint with no flop to move is listed.
+set hold_target 12.0
+set hold_moves 0
+set hold_tried [dict create]
+
+# Worst setup slack of the paths through a pin at one corner; 1e9 where none is constrained.
+proc setup_through {pin scene} {
+  set ends [find_timing_paths -through $pin -path_delay max -scenes $scene]
+  expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 1e9}
+}
+
+for {set round 0} {$round < 20} {incr round} {
+  # The path ends are read before the first swap, which frees them.
+  set found {}
+  foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_target -group_path_count 1000 \
+    -endpoint_path_count 1] {
+    set launch [get_property $end startpoint]
+    set flop_name [expr {[$launch is_top_level_port] ? "" : [get_full_name [$launch instance]]}]
+    lappend found [list [get_full_name [$end pin]] [get_full_name $launch] $flop_name [get_property $end slack]]
+  }
+  # Pins are looked up again by name, since a swap can free them.
+  set moved 0
+  foreach item $found {
+    lassign $item end_name start_name name before
+    set label [format "hold margin: %s at %.2f ps" $end_name $before]
+    if {$name eq ""} {
+      if {$round == 0} { puts "$label, launched by the port $start_name" }
+      continue
+    }
+    set flop [get_cells $name]
+    set master [get_property $flop ref_name]
+    if {[dict exists $hold_tried $name]} continue
+    dict set hold_tried $name 1
+    if {![regexp {^(DFF|SDF)} $master] || [twin $master] eq ""} {
+      puts "$label, launched by $name ($master), which has no twin one step up"
+      continue
+    }
+    set pins [get_pins -of_objects $flop -filter "direction == input || direction == output"]
+    set pins [lsearch -all -inline -not -exact [lmap pin $pins { expr {[sta::is_clock $pin] ? "" : $pin} }] ""]
+    set setup_before {}
+    foreach pin $pins { foreach scene {slow fast} { lappend setup_before [setup_through $pin $scene] } }
+    set twin [twin $master]
+    replace_cell $flop $twin
+    set after [get_property [get_pins $end_name] slack_min]
+    set setup_ok 1
+    set i 0
+    foreach pin $pins {
+      foreach scene {slow fast} {
+        set floor [expr {min([lindex $setup_before $i], $slack_floor)}]
+        if {[setup_through $pin $scene] < $floor - 0.01} { set setup_ok 0 }
+        incr i
+      }
+    }
+    if {!$setup_ok || $after <= $before} {
+      replace_cell $flop $master
+      puts [format "%s, %s keeps %s (setup %s, hold after %.2f ps)" $label $name $master \
+        [expr {$setup_ok ? "kept" : "short"}] $after]
+      continue
+    }
+    dict set eligible $name $flop
+    dict set swaps $name [list $master $twin]
+    incr moved
+    incr hold_moves
+    puts [format "%s, to %.2f ps: %s to %s" $label $after $name $twin]
+  }
+  if {!$moved} break
+}
+puts "hold margin: $hold_moves flops moved up"
+
 # SWAP LIST
 set kinds [dict create]
 set channel [open $flow_dir/eco_vt_swaps.txt w]
@@ -326,7 +402,7 @@ foreach {path_delay scene} {max slow max fast min slow min fast} {
   lappend timing_after [worst_slack $path_delay $scene]
 }
 set by_kind [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] ", "]
-set summary [list "[dict size $swaps] cells swapped: $by_kind" \
+set summary [list "[dict size $swaps] cells swapped: $by_kind, $hold_moves of them flops for the hold margin" \
   "leakage at SS: $leakage_before before, [slow_leakage] after" \
   "cells before: $mix_before" \
   "cells after:  [vt_mix]"]
