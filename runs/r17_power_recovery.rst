@@ -206,14 +206,77 @@ Own power check on the routed netlist: 9.19 mW at full load, 4.70 mW at partial 
 0.044 mW above run AE's. Run AF places 4,041 cells more than run AE, of which 534 are the further ECO hold buffers;
 where the rest come from in the ECO stage was not read.
 
-Its verdict is SIGNOFF FAIL with 27 checks passed and slack failed. Sign-off's hold report at FF gives +9.4 ps, 0.1 ps short of release 1.0's +9.5 ps. Sign-off fails again on one
-endpoint, by 3.9 ps: ``desc_valid[13]`` to ``root_enable``. The threshold stage left
-this path alone, so the cause is not the threshold steps but the capture clock. ``root_enable`` is an ungated flop
-at the end of the chain of 19 delay elements ahead of the root gate, and at sign-off it is clocked 65 ps before the
-reference register (0.602 against 0.667 ns at SS), where the input budget of 450 ps counts from. The BUFx2 chain
-was brought back to its registers' mean arrival on placement estimates; routed, its elements give 19 ps each, and
+Its verdict is SIGNOFF FAIL with 27 checks passed and slack failed. Sign-off's hold report at FF gives +9.4 ps, 0.1 ps
+short of release 1.0's +9.5 ps. Sign-off fails again on one endpoint, by 3.9 ps: ``desc_valid[13]`` to ``root_enable``.
+The threshold stage left this path alone, so the cause is not the threshold steps but the capture clock. ``root_enable``
+is an ungated flop at the end of the chain of 19 delay elements ahead of the root gate, and at sign-off it is clocked 65
+ps before the reference register (0.602 against 0.667 ns at SS), where the input budget of 450 ps counts from. The BUFx2
+chain was brought back to its registers' mean arrival on placement estimates; routed, its elements give 19 ps each, and
 the rest of the tree, with its longer wires, got slower than estimated, which the chain of compact BUFx2 did not. In
-release 1.0 the same path was mended by the SLVT swap stage (``_1046_``). Here the flow's own timing, whose port
-budgets count from a reference register that its constraints choose, saw slack on it (+8.9 ps in run AE), so no
-stage mended it. Not yet tried: holding the delay chains ahead of the root gate and in front of the ungated port
-registers at BUFx12, or giving the swap stage the sign-off reference register.
+release 1.0 the same path was mended by the SLVT swap stage (``_1046_``). Here the flow's own timing, whose port budgets
+count from a reference register that its constraints choose, saw slack on it (+8.9 ps in run AE), so no stage mended it.
+Not yet tried: holding the delay chains ahead of the root gate and in front of the ungated port registers at BUFx12, or
+giving the swap stage the sign-off reference register.
+
+Why the flow's timing and sign-off's differed
+---------------------------------------------
+
+Run AF's databases were timed again in OpenROAD sessions of our own, on its final database, to find why the flow
+read +8.9 to +13.1 ps on the root_enable path where sign-off read -3.9 ps, and +12.1 ps of hold at FF in the
+threshold stage where the final stage and sign-off read +9.4 ps. Two causes, both in how the ECO stages loaded
+the routed database:
+
+- Order of reading. Sign-off reads the parasitics, then the constraints, then the parasitics again. The flow's
+  stages read the constraints first. The constraints pick the reference register of the port budgets
+  (``at_mean_arrival``) from the clock arrivals of the moment they are read, so the flow picked another register
+  and the path into root_enable read +13.07 ps (SS and FF loaded, constraints first). With only SS loaded and the
+  parasitics read first, the same database and SPEF gave -3.91 ps, sign-off's figure to the hundredth, and with
+  both corners loaded and the parasitics first, -3.79 ps. The flow's own SPEF and sign-off's gave the same figure.
+- Names of cloned gates. Gate cloning had named copies of the slice gates 12 to 15 after the originals' full paths, with
+  a plain slash (``clone_1_g_slice_gate[14].u_slice_gate/u_icg``). The SPEF reader found none of their pins (STA-1648
+  and STA-1650, 120 to 168 warnings in each ECO stage's log of runs AE and AF), so the ECO stages timed the registers
+  below those gates with unannotated clock nets, 29 ps early. Only the final stage renamed them. The scan path from
+  g_ingress[8] parity_drops[1] into g_ingress[14] empty_counted SI read +38.3 ps of hold with the threshold stage's SPEF
+  and +9.39 ps in the final stage's.
+
+flow/routed_timing.tcl (7857d91) now loads every routed stage (ECO, swap, threshold, final) the same way: the
+clones are renamed on loading, the parasitics are read before and after the constraints, and any warning of the
+SPEF reader stops the stage. On run AF's ECO database the same session then reads -3.42 ps on the root_enable
+path and +9.54 ps of hold at FF. Loaded without the renaming, that database stopped at the first SPEF warning
+(STA-1648, ``clone_1_g_slice_gate[13]``), which is the check's failing case.
+
+Run AG: the ECO stages with sign-off's timing
+---------------------------------------------
+
+Run AG is ``make signoff NUM_CORES=12 SIGNOFF_RECORD=--record`` at 7857d91 on run AE's build folder, so the ECO
+stage and every stage after it ran again from run AE's detailed route. The ECO stage saw the root_enable path
+short, repaired setup, and inserted 2,242 hold buffers (run AF: 1,157), since the registers below the cloned gates
+were now timed with their real clock; its reroute left 0 markers. After it the flow read +2.75 ps of setup and
++9.20 ps of hold at FF; no SLVT swap was needed. The threshold stage moved 29,369 cells up (leakage at SS 3.55 to
+2.25 mW) with setup +3.78 ps and hold unchanged. Sign-off's slack check then passed all 36 items, with the flow's
+figures: setup +3.8 ps at SS (g_queue_pair[0] pin_address[0]) and hold +9.2 ps at FF. The root_enable path met.
+
+The hold figure is 0.3 ps short of the +9.5 ps kept for the top, at an SRAM data pin (g_queue_pair[0] wd_in[16]):
+the ECO stage's hold repair had aimed 20 ps, and the reroute moved the SRAM tap's clock. The path is the flop
+pin_data[16] (LVT), a hold buffer and an inverter, both RVT, with 340 ps of setup slack: the threshold steps had
+nothing to move on it, since flops keep their threshold voltage there. The run was stopped during sign-off, after
+the slack check, so that the fix could follow. runs/signoff.csv was not written.
+
+The threshold stage now ends with a hold-margin pass (5312292): the flop that launches the worst hold path of each
+endpoint below 12 ps at FF moves one step up if every setup path through its pins keeps min(its slack, 10 ps) at
+both corners. On run AG's database it moved two flops to RVT: wd_in[16] of g_queue_pair[0] went from +9.20 to
++19.35 ps and wd_in[11] of g_queue_pair[5] from +11.38 to +21.30 ps, and the stage's worst hold at FF became
++12.06 ps, with setup +3.78 ps at SS.
+
+Run AH: the record of the final stage inputs
+--------------------------------------------
+
+Run AH is ``make signoff NUM_CORES=12 SIGNOFF_RECORD=--record`` at 5312292 on run AG's build folder, so the
+threshold stage and every stage after it ran again. The threshold stage moved 29,371 cells up, two of them the flops
+above; its worst hold at FF was +12.06 ps and its worst setup at SS +3.78 ps. The final stage read the same two
+figures, with 117,260 placed cells and a cell area of 15,183.3 um2. Sign-off ran to its end and wrote
+runs/signoff.csv: setup slack 0.00378 ns, hold slack 0.012061 ns, 33.9716 mW of power at sign-off's default
+corner, a cell area of 15,183.3 um2 and 796,173 um of wire. The machine was then shut down before the verdict was
+read, and the build folder, with sign-off's report and every log, was lost with it, so run AH's verdict is not
+known. Its record is committed as it was written; the release run below starts from a clean checkout of the
+commit that holds it, and its record check compares its figures with these.
