@@ -83,24 +83,28 @@ total                                     94,803    11,593
 
 The head stages (weight units, nominations, head registers) and the matcher's 18-bit compare trees hold 69% of
 the cells. The synthesized count includes 8,595 buffers, which global placement takes out before the flow adds
-its own. The placed count of run X's final database adds what the stages insert (scripts/cell_breakdown.tcl, taps
-and fill not counted):
+its own. The placed count of the final database adds what the stages insert (scripts/cell_breakdown.tcl, taps
+and fill not counted). Run X is release 1.0's layout, counted with the script's earlier name patterns, which took
+the clock stage's own cells with names of other forms (delay buffers inside a module, port taps, SRAM taps) for
+synthesized logic; run AI is release 1.1's, counted with the present patterns, which move 202 such cells (86 delay
+buffers inside modules, 16 port taps, 12 SRAM taps and 88 delay elements added at chain feet) to the clock tree.
+Run X's database was not kept, so its rows were not counted again.
 
-============================== =======
-origin                         cells
-============================== =======
-synthesized logic              74,430
-flops                          11,593
-clock gates                    344
-hold buffers                   11,133
-design and timing repair       12,144
-clock tree and port clocks     3,359
-scan port buffers              64
-placed cells                   113,067
-============================== =======
+============================== ======= =======
+origin                         run X   run AI
+============================== ======= =======
+synthesized logic              74,430  74,316
+flops                          11,593  11,593
+clock gates                    344     344
+hold buffers                   11,133  15,240
+design and timing repair       12,144  12,139
+clock tree and port clocks     3,359   3,564
+scan port buffers              64      64
+placed cells                   113,067 117,260
+============================== ======= =======
 
-So the block is about 113,000 placed cells at K = 3, the smallest K allowed, against the requirements' estimate of
-about 50,000. This is the size plan in the Budgets table.
+So the block is about 113,000 to 117,000 placed cells at K = 3, the smallest K allowed, against the requirements'
+estimate of about 50,000. This is the size plan in the Budgets table.
 
 Formats
 -------
@@ -466,9 +470,11 @@ Budgets
 =============================== ================================================================================
 item                            budget
 =============================== ================================================================================
-cells                           about 113,000 placed at K = 3: the 86,208 synthesized cells of the Units table
-                                without buffers, and about 27,000 hold, repair and clock buffers that the
-                                stages add (run X: 113,067); the requirements' estimate was about 50,000
+cells                           about 113,000 to 117,000 placed at K = 3: the 86,208 synthesized cells of the
+                                Units table without buffers, and about 27,000 to 31,000 hold, repair and
+                                clock buffers that the
+                                stages add (run X: 113,067; run AI: 117,260); the requirements' estimate was
+                                about 50,000
 flops                           about 10,000 at K = 4
 stage delay                     one phase per stage, setup at SS with 35 ps uncertainty and 5% OCV
 first-grant latency             at most 30 cycles from sleep (bench figure first_grant_cycles), 25 by design

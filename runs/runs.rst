@@ -114,4 +114,14 @@ AF    ec69ce7      ECO hold aim 20 ps, port     -0.00391 -0.0039   +0.0094   0  
                    stage, from run AE's route;
                    SIGNOFF FAIL on one port
                    path; 9.19 mW, 51.2%
+AG    7857d91      ECO stages timed as sign-off +0.00378 0.0       +0.0092   0        0     n/a     n/a        r17_power_recovery
+                   does, from run AE's route,
+                   12 threads; sign-off slack
+                   check passed (36 items),
+                   stopped: hold 0.3 ps short
+AH    5312292      record run on run AG's       +0.00378 0.0       +0.0121   0        0     117,260 15,183.3   r17_power_recovery
+                   build, threshold stage with
+                   hold-margin pass; wrote
+                   runs/signoff.csv; verdict
+                   lost with the machine
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

@@ -1,13 +1,14 @@
 # Counts the placed cells of a database by where they come from, for the size plan.
 # Usage: CHECK_DB=build/flow/final.odb openroad -exit -no_init -no_splash scripts/cell_breakdown.tcl
 #
-# Placed cells are every standard cell but taps and fill (fill and decap), the count that the sign-off size
-# figure placed_cells gives. The origin is read from the instance names that the tools give the cells they add,
-# matched whole so that no register of the RTL is taken for one: hold<n> and hold_buffer_<n> from hold repair;
-# clkbuf_*, clkload<n> and delaybuf_* from the clock tree and clock_far_<n> and clock_trim_<n> from the port-clock
-# stage; input<n>, output<n>, wire<n>, load_slew<n>, rebuffer<n>, split<n>, max_length<n> and clone<n> from design
-# and timing repair, also inside a hierarchical name; scan_in_buffer_<n> and scan_out_buffer_<n> from scan
-# stitching. Every other cell came from synthesis.
+# Placed cells are every standard cell but taps and fill (fill and decap), the count that the sign-off size figure
+# placed_cells gives. The origin is read from the instance names that the tools give the cells they add, matched
+# whole so that no register of the RTL is taken for one: hold<n>, hold_buffer_<n> and eco_hold_<n> from hold repair;
+# clkbuf_*, clkload<n> and delaybuf_* (also inside a hierarchical name) from the clock tree; clock_far_<n>,
+# clock_trim_<n>, delay_extra_<n>, port_clock_<n> and sram_clock_<n> from the clock stage's own steps; input<n>,
+# output<n>, wire<n>, load_slew<n>, rebuffer<n>, split<n>, max_length<n> and clone<n> from design and timing repair,
+# also inside a hierarchical name; scan_in_buffer_<n> and scan_out_buffer_<n> from scan stitching. Every other cell
+# came from synthesis.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
@@ -26,9 +27,10 @@ foreach inst [$block getInsts] {
     set kind fill
   } elseif {[string match TAPCELL* $cell]} {
     set kind tap
-  } elseif {[regexp {(^|/)(hold\d+|hold_buffer_\d+)$} $name]} {
+  } elseif {[regexp {(^|/)(hold\d+|hold_buffer_\d+|eco_hold_\d+)$} $name]} {
     set kind hold_buffer
-  } elseif {[regexp {^(clkbuf_|clkload\d+$|delaybuf_|clock_far_\d+$|clock_trim_\d+$)} $name]} {
+  } elseif {[regexp {(^|/)(clkbuf_|delaybuf_)} $name]
+            || [regexp {^(clkload|clock_far_|clock_trim_|delay_extra_|port_clock_|sram_clock_)\d+$} $name]} {
     set kind clock_tree
   } elseif {[regexp {^scan_(in|out)_buffer_\d+$} $name]} {
     set kind scan_buffer
