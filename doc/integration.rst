@@ -4,17 +4,18 @@ Snowdon-MCS integration notes
 ``snowdon_mcs`` is hardened as one flat block with its own clock trees and its own power grid up to M9. The top
 places it with its long south edge against the buffer manager and feeds it from bumps directly above it. These
 notes give what the top needs beyond the port behaviour of the interface note. The views are those of release
-1.0, from run Z (runs/r16_release_1_0.rst): ``make signoff`` from a clean checkout of 60fc874 on 12 threads, whose
-sign-off run passed with the locked limits and run X's recorded figures compared. Its figures equal those of run
-W (runs/r13_hold_margin.rst) and run X (runs/r14_clean_run_x.rst). The block is not signed off, because the
-project's own partial-load power check fails (README).
+1.1, from run AI (runs/r18_release_1_1.rst): ``make signoff`` from a clean checkout of bacc07c on 12 threads, whose
+sign-off run passed with the locked limits and record run AH's figures compared. Release 1.1 has release 1.0's
+RTL, outline, pins and constraints; its clock tree, hold buffers and threshold voltages differ, and with them
+the power, the hold margin, the clock arrivals and the Liberty arcs given here. The block is not signed off,
+because the project's own partial-load power check fails (README).
 
-The release record sets each corner's Liberty model beside the routed netlist with its parasitics: the input
-checks agree to 0.01 ps, and the clock-to-output arcs of the model are 0.4 to 2.1 ps faster than the netlist's
-(under 1.1%), reg_ack the most, because the model holds each port wire as a lumped capacitance and leaves out
-part of its RC delay, which grows with the wire's resistance (about 1 kohm on reg_ack). Allow that much at the top: setup at the block's outputs may be up to 2.1 ps
-worse, and hold that much better, than the model gives. ``make -f flow/flow.mk handoff-arcs lef-readback`` repeats
-that comparison and the read-back of the abstract on any finished build.
+The release record sets each corner's Liberty model beside the routed netlist with its parasitics: the input checks
+agree to 0.01 ps, and the clock-to-output arcs of the model are 0.4 to 1.9 ps faster than the netlist's (under 1%),
+reg_ack the most, because the model holds each port wire as a lumped capacitance and leaves out part of its RC
+delay, which grows with the wire's resistance (about 1 kohm on reg_ack). Allow that much at the top: setup at the
+block's outputs may be up to 1.9 ps worse, and hold that much better, than the model gives. ``make -f flow/flow.mk
+handoff-arcs lef-readback`` repeats that comparison and the read-back of the abstract on any finished build.
 
 Hand-off views
 --------------
@@ -42,7 +43,7 @@ The outline is frozen at 311.850 x 124.740 um, with the core from (3.186, 2.160)
 floorplan stage places it from these fixed figures, so a later run of the flow keeps it.
 
 Each model is written in an OpenROAD session with only its own corner loaded, so the fast model carries fast
-delays (``grant_valid[0]`` clock-to-output at the smallest load: 797, 585 and 464 ps at SS, TT and FF). The
+delays (``grant_valid[0]`` clock-to-output in run AI at a 5.65 fF load: 816, 594 and 468 ps at SS, TT and FF). The
 models are written from the functional constraints without ``set_driving_cell``, because the top's own driver
 would otherwise be counted twice.
 
@@ -55,12 +56,13 @@ delay in their arcs, so the top balances its tree to the block's clock pins.
 ============ ======== ======== ========
 clock        SS       TT       FF
 ============ ======== ======== ========
-clk          620 ps   455 ps   364 ps
+clk          621 ps   453 ps   360 ps
 clk_reg      153 ps   110 ps    86 ps
 ============ ======== ======== ========
 
-The table gives the mean arrival at the block's registers. Port budgets count from that mean, and every port
-register lies within 45.2 ps of it at SS (the specification's limit is 55.6 ps). The timing of the SRAM paths
+The table gives the mean arrival at the block's registers in run AI, as sign-off's reference registers give it
+(release 1.0: clk 620, 455 and 364 ps). Port budgets count from that mean, and every port register lies within 45.0
+ps of it at SS, 37.2 ps at TT and 32.3 ps at FF (the specification's limit is 55.6 ps). The timing of the SRAM paths
 rests on the kit's typical-only SRAM views with a 10% derate, so it is an estimate.
 
 Pins and layers
@@ -81,16 +83,17 @@ reports/bumps.txt). Each bump's 20 um pad feeds the mesh where its net's M9 stra
 and sign-off uses exactly those crossings as its sources.
 
 ============================== ===================================================================
-item                           run W, typical corner, workload activity
+item                           run AI, typical corner, workload activity
 ============================== ===================================================================
-total power                    35.7 mW (estimate)
+total power                    33.97 mW (estimate; release 1.0: 35.7 mW)
 SRAMs                          24.8 mW, from the specification's 2.5 mW and 1.2 mW an SRAM (estimate)
-standard cells                 10.88 mW
-static IR drop                 1.20% on VDD, 1.33% on VSS (estimate)
+standard cells                 9.18 mW at full load, 4.70 mW at partial load, 0.62 mW idle (release
+                               1.0: 10.88, 5.88 and 1.03 mW)
+static IR drop                 1.20% on VDD, 1.32% on VSS (estimate; release 1.0: 1.20% and 1.33%)
 ============================== ===================================================================
 
-Scaled to 1.25 times full-load power, the block's own drop is about 1.66%, against the specification's 3%. Drops
-of the levels add, so the bumps, the package and anything between them and the block's pads have at most the
+Scaled to 1.25 times full-load power, the block's own drop is about 1.65% (run AI), against the specification's 3%.
+Drops of the levels add, so the bumps, the package and anything between them and the block's pads have at most the
 remaining 1.3% at that power.
 
 Test
@@ -106,9 +109,9 @@ synchronizer flops are not scanned.
 Known limits
 ------------
 
-- The partial-load power ratio is 54.1% against the specification's 40%, and the placed-cell count is about twice
-  the planned figure (README).
-- The worst hold slack inside the block is +9.5 ps at FF (run W). The Liberty models hold no internal paths, and
-  a different clock slew or parasitics at the ``clk`` pin move these paths, so the top must check them in a flat
-  run with the block's netlist and SPEF. The margin is kept for that run, which can read hold inside a block a few
-  ps worse than the block's own sign-off.
+- The partial-load power ratio is 51.2% against the specification's 40% (release 1.0: 54.1%), and the
+  placed-cell count is more than twice the planned figure (README).
+- The worst hold slack inside the block is +12.1 ps at FF (run AI; release 1.0: +9.5 ps). The Liberty models hold no
+  internal paths, and a different clock slew or parasitics at the ``clk`` pin move these paths, so the top must
+  check them in a flat run with the block's netlist and SPEF. The margin is kept for that run, which can read hold
+  inside a block a few ps worse than the block's own sign-off.

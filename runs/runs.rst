@@ -124,4 +124,9 @@ AH    5312292      record run on run AG's       +0.00378 0.0       +0.0121   0  
                    hold-margin pass; wrote
                    runs/signoff.csv; verdict
                    lost with the machine
+AI    bacc07c      release 1.1: make signoff    +0.00378 0.0       +0.0121   0        0     117,260 15,183.3   r18_release_1_1
+                   from a clean checkout, 12
+                   threads, 3 h 8 min; SIGNOFF
+                   PASS with lock and record
+                   compared; 9.18 mW, 51.2%
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

@@ -9,32 +9,40 @@ needs to place, clock and feed the block doc/integration.rst.
 
 ![layout](runs/layout.png)
 
-The picture is the routed layout of runs W and X: the SRAM row along the north edge, the port pins along the south edge,
-the register port, clocks and scan on the west edge.
+The picture is the routed layout of run AI (release 1.1): the SRAM row along the north edge, the port pins along
+the south edge, the register port, clocks and scan on the west edge.
 
-**Status: release 1.0, not signed off.** Release 1.0 is the commit that carries runs/r16_release_1_0.rst; its
-stage inputs are those of 60fc874, the checkout of run Z (later commits change only documents, records and the
-hand-off check scripts). Run Z is `make signoff NUM_CORES=12` from a clean clone of 60fc874 with an empty build
-folder: every stage to GDS, the full `signoff run` in both modes at every corner, the own checks and the hand-off
-views, in 2 hours 57 minutes. It gave **SIGNOFF PASS** with 29 checks passed, among them the lock with the frozen
-outline's die-area goal and the record check against runs/signoff.csv. Its figures, cell counts by origin and
-own-check lines equal those recorded of runs W and X, and its floorplan database has run X's checksum.
+**Status: release 1.1, not signed off.** Release 1.1 is the commit that carries runs/r18_release_1_1.rst; its
+stage inputs are those of 5312292 and its record (runs/signoff.csv, record run AH) that of bacc07c, the checkout
+of run AI (later commits change only documents, records and two analysis scripts that no stage or sign-off run
+reads). Run AI is `make signoff NUM_CORES=12` from a clean clone of bacc07c with an empty build folder: every
+stage to GDS, the full `signoff run` in both modes at every corner, the own checks and the hand-off views, in 3
+hours 8 minutes. It gave **SIGNOFF PASS** with 29 checks passed, among them the lock (the testbench is among the
+locked files) with the frozen outline's die-area goal, and the record check against runs/signoff.csv. Release 1.1
+is a power recovery on the frozen RTL and outline: smaller delay elements in the clock tree, some below their
+gates, and a stage after routing that moves cells with slack to a higher threshold voltage
+(runs/r17_power_recovery.rst). Standard-cell power at the typical corner on the routed netlist:
 
-**Release 1.1, power recovery, in progress.** The clock tree's delay elements are now BUFx2, some of them below
-their gates, and a stage after routing moves cells with slack to a higher threshold voltage
-(runs/r17_power_recovery.rst). Record run AE (645b0b8 and a8864e4) took full-load standard-cell power from 10.88
-to 9.15 mW (-15.9%), partial load from 5.88 to 4.68 mW (51.1%) and idle from 1.03 to 0.62 mW (6.7%), but gave
-SIGNOFF FAIL on one port path (-6.6 ps) and a hold margin of +5.2 ps at FF against the +9.5 ps kept for the top.
-Run AF, with the flow of ec69ce7 from run AE's detailed route, brought the hold margin back to +9.4 ps at FF in
-sign-off's timing report (0.1 ps short of release 1.0's +9.5 ps) and kept the power (9.19 mW full, 51.2% partial, 6.7% idle), but sign-off still fails on one port
-path into the ungated ``root_enable`` flop (-3.9 ps), whose clock, at the end of the BUFx2 chain ahead of the root
-gate, arrives 65 ps before sign-off's reference register. Until a release run passes, release 1.0 below stays the
-release, and the figures in the table are release 1.0's.
+| load | release 1.0 (run Z) | release 1.1 (run AI) |
+|---|---|---|
+| full | 10.88 mW | 9.18 mW (-15.6%) |
+| partial | 5.88 mW (54.1% of full) | 4.70 mW (51.2% of full) |
+| idle | 1.03 mW (9.4% of full) | 0.62 mW (6.7% of full) |
+
+The release's own aim, full-load power at most 9.79 mW (10% below release 1.0), is met, and so is its bar: lower
+power at partial and full load, idle not higher, the partial ratio not above 54.1%, and release 1.0's sign-off
+figures held: setup +3.8 ps at SS, hold +12.1 ps at FF (+9.5 ps kept for the top), port skew 45.0 ps at SS,
+clock slew 41.6 ps, IR drop 1.32%, SLVT share 1.25%. Port skew at TT and FF (37.2 and 32.3 ps) is larger than
+release 1.0's (29.9 and 28.2 ps), within the specification's 55.6 ps; the block has 4,193 more placed cells,
+mostly hold buffers.
+
+Release 1.0 stays buildable from its checkout: stage inputs of 60fc874, record 6feb2f0, run Z
+(runs/r16_release_1_0.rst).
 
 Signed off by the sign-off command: timing in both modes at every corner, clocks, DRC (in part, see below), LVS,
 routing, IR drop, power, equivalence, gate-level simulation, crossings, the bench with mutants and coverage, and
-the frozen outline. Not signed off: the project's own partial-load power check fails, 54.1% of full-load power
-against 40% (runs S, W, X and Z; signoff/pending), because at fanout 8 the four partial-load inputs, though
+the frozen outline. Not signed off: the project's own partial-load power check fails, 51.2% of full-load power
+against 40% (run AI; 54.1% in release 1.0; signoff/pending), because at fanout 8 the four partial-load inputs, though
 accepted at line rate, offer 20.8 copies a slot, so that their queues grow and the matcher, queue pairs and
 residue stores work near full load; three attempts missed. For that reason the sign-off command was not run with
 `--release`, whose bars fail on any open item.
@@ -42,37 +50,37 @@ residue stores work near full load; three attempts missed. For that reason the s
 Hand-off views (integration notes): GDS, abstract LEF, one Liberty model a corner, pin order, netlist, SPEF, the
 SDC of both modes, and the power, IR and bump reports, written to build/flow/handoff by `make signoff` (or `make
 -f flow/flow.mk handoff handoff-reports` on a finished build). `make -f flow/flow.mk handoff-arcs lef-readback`
-sets each Liberty model beside the routed netlist and reads the LEF back; on run Z the models' check arcs agree
-to 0.01 ps and their clock-to-output arcs are 0.4 to 2.1 ps faster than the netlist's, under 1.1% (the 2.07 ps
-of reg_ack at the slow corner is beyond 2 ps: the model lumps its port wire of about 1 kohm, whose delay the
-netlist carries),
-and the LEF's 1,845 pins, layers and outline match the pin order and the final DEF.
+sets each Liberty model beside the routed netlist and reads the LEF back; on run AI the models' check arcs agree
+to 0.01 ps and their clock-to-output arcs are 0.4 to 1.9 ps faster than the netlist's, under 1% (the model lumps
+each port wire, whose RC delay the netlist carries; reg_ack's wire of about 1 kohm gives the largest shortfall), and
+the LEF's 1,845 pins, layers and outline match the pin order and the final DEF.
 
 ## Targets and results
 
-Figures from run X (566c37b, clean checkout, 12 threads), which equal run W's and run Z's (release 1.0, 60fc874), unless the run column says otherwise.
+Figures from run AI (release 1.1, a clean checkout of bacc07c, 12 threads, runs/r18_release_1_1.rst), with
+release 1.0's (run Z, 60fc874, equal to runs W and X) beside them.
 
-| target | limit | measured | run |
+| target | limit | release 1.1, run AI | release 1.0, run Z |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +2.6 ps (met) | X |
-| hold at SS, TT and FF | slack >= 0 | +9.5 ps at FF (met) | X |
-| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | X |
-| port registers within 5% of the mean arrival | 55.6 ps | 45.2 ps at SS, 29.9 ps at TT, 28.2 ps at FF (met) | X |
-| clock slew at TT | 60 ps | 49.4 ps | X |
-| throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | X |
-| first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | X |
-| placed cells | estimate about 50,000; corrected plan about 113,000 at K = 3 | 113,067: 86,367 from synthesis, 11,133 hold buffers, 12,144 repair buffers, 3,359 clock-tree cells, 64 scan port buffers; 86,208 logic cells within the sign-off size plan of 100,000 | X |
-| SLVT share | at most 25% | 19.35% (own check, final netlist) | X |
-| scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | X |
-| outline | 2.5:1 at 52% starting utilization, frozen | 311.850 x 124.740 um, die_area_um2 goal 38,900.169 um2 passes; 52.00% (58.87% after routing, without fill) | X, Y |
-| flops behind clock gates | at least 92% | 99.25% | X |
-| idle and partial-load power | 15% and 40% of full load | 9.4% and 54.1% (partial misses), routed netlist with its parasitics; the four partial-load inputs are accepted at 100.2% of line rate over the window (RTL power bench, 2d8ccb3) | X |
-| SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | X |
-| no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | X |
-| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.33% VSS at 35.7 mW (SRAMs 24.8 mW) | X |
-| DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | X |
-| equivalence, gate-level simulation, crossings | sign-off | pass | X |
-| mutants and coverage | sign-off bars | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% | X |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +3.8 ps (met) | +2.6 ps |
+| hold at SS, TT and FF | slack >= 0 | +12.1 ps at FF (met) | +9.5 ps at FF |
+| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | met |
+| port registers within 5% of the mean arrival | 55.6 ps | 45.0 ps at SS, 37.2 ps at TT, 32.3 ps at FF (met) | 45.2, 29.9, 28.2 ps |
+| clock slew at TT | 60 ps | 41.6 ps | 49.4 ps |
+| throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | 12 cycles |
+| first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | 25 cycles |
+| placed cells | estimate about 50,000; corrected plan about 113,000 to 117,000 at K = 3 | 117,260: 74,316 synthesized logic, 11,593 flops, 344 clock gates, 15,240 hold buffers, 12,139 repair buffers, 3,564 clock-tree cells, 64 scan port buffers; 86,208 logic cells within the sign-off size plan of 100,000 | 113,067 (counted with earlier name patterns) |
+| SLVT share | at most 25% | 1.25% (own check, final netlist) | 19.35% |
+| scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | the same |
+| outline | 2.5:1 at 52% starting utilization, frozen | 311.850 x 124.740 um, die_area_um2 goal 38,900.169 um2 passes; 52.00% (59.58% after routing, without fill) | the same outline; 58.87% after routing |
+| flops behind clock gates | at least 92% | 99.25% | 99.25% |
+| idle and partial-load power | 15% and 40% of full load | 6.7% and 51.2% (partial misses) of 9.18 mW, routed netlist with its parasitics; the four partial-load inputs are accepted at 100.2% of line rate over the window | 9.4% and 54.1% of 10.88 mW |
+| SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | pass |
+| no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | passes |
+| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.32% VSS at 33.97 mW (SRAMs 24.8 mW) | 1.20%, 1.33% at 35.7 mW |
+| DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | pass |
+| equivalence, gate-level simulation, crossings | sign-off | pass | pass |
+| mutants and coverage | sign-off bars | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% | the same |
 
 The SRAM views are typical only, so the IR drop, the total power and the timing of SRAM paths are estimates. The
 power ratios are of standard-cell power alone. For power and IR analysis sign-off reads copies of the SRAM views
@@ -107,16 +115,21 @@ Closed:
   abstract LEF, a Liberty model a corner, netlist, SPEF, SDC, pin order, bump list, power and IR reports) into
   build/flow/handoff, and fails if any step fails. Runs N, R and S ran it from clean checkouts of the frozen RTL,
   runs R and S without a stop.
-- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S, T, W, X and Z, runs
-  S, X and Z from clean checkouts.
+- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S, T, W, X, Z and AI,
+  runs S, X, Z and AI from clean checkouts.
 - Release 1.0 (runs/r16_release_1_0.rst): run Z from a clean checkout of 60fc874, with the lock, the die-area goal
   and the record check against runs/signoff.csv compared, equal to run X in every recorded figure; hand-off views
   compared (Liberty arcs against the routed netlist at each corner, abstract LEF read back against the pin order
   and the DEF), each comparison seen to fail on a broken input.
-- Hold margin inside the block: +9.5 ps at FF in runs W and X, against +3.8 ps in run S, for the top's flat timing.
+- Release 1.1 (runs/r18_release_1_1.rst): run AI from a clean checkout of bacc07c, with the lock (testbench
+  included), the die-area goal and the record check against record run AH compared; standard-cell power 9.18 mW at
+  full load (aim at most 9.79 mW), 4.70 mW at partial load and 0.62 mW idle, each below release 1.0's; hand-off
+  checks repeated on its views, each seen to fail on a broken input.
+- Hold margin inside the block: +12.1 ps at FF in run AI (+9.5 ps in release 1.0), for the top's flat timing.
 - Frozen outline: fixed die and core in the floorplan stage, equal to run X's database; the die-area goal of the
   locked limits passes on run X's database (runs/r15_closure.rst) and in run Z's full sign-off run.
-- Size plan: 113,067 placed cells at K = 3, the smallest allowed, where the requirements estimate about 50,000.
+- Size plan: 117,260 placed cells at K = 3 in release 1.1 (113,067 in release 1.0), the smallest K allowed, where
+  the requirements estimate about 50,000.
   The specification's Units table derives it and its Budgets table carries it, so the count is no longer pending.
 - Power workloads: the idle, partial-load and full-load runs are stated in the specification's Power workloads
   section, and the partial run prints the accepted rate of each of its inputs.
@@ -126,28 +139,29 @@ Closed:
 
 Open (signoff/pending):
 
-- Partial-load power ratio: 54.1% against 40% in runs S, W and X; the idle ratio meets its limit. The four
-  partial-load inputs are taken at line rate over the window, but at fanout 8 they offer 20.8 copies a slot, of
-  which 12.4 are served against 15.4 at full load, so their queues grow and the matcher, queue pairs and residue
-  stores work near full load. Three attempts missed: two in the RTL (runs/r07_power_study.rst) and one in the
-  clock tree, with BUFx2 delay elements, which took 10% off the full-load power but gave 52.9% at global route
-  against 54.0% without it, and was not landed (run V, runs/r12_clock_power_attempt.rst). Even a clock tree with
-  no power above the unit gates would leave 42 to 43%.
-- Liberty model, reg_ack: the slow model's rising clock-to-output is 2.07 ps (0.69%) faster than the routed
-  netlist's, beyond 2 ps. Cause: the model holds the port wire (Rpi 0.961 kohm) as a lumped pin capacitance and
-  leaves out part of its 7.03 ps RC delay; the shortfall of all four outputs grows with that resistance
-  (runs/r16_release_1_0.rst). A shorter wire to reg_ack's pin would change the layout, so it is left; not a
-  sign-off target, so it has no pending row.
+- Partial-load power ratio: 51.2% against 40% in run AI (release 1.1; 54.1% in release 1.0, runs S, W, X and
+  Z); the idle ratio meets its limit. The four partial-load inputs are taken at line rate over the window, but at
+  fanout 8 they offer 20.8 copies a slot, of which 12.4 are served against 15.4 at full load, so their queues grow
+  and the matcher, queue pairs and residue stores work near full load. Three attempts missed before release 1.1:
+  two in the RTL (runs/r07_power_study.rst) and one in the clock tree (run V, runs/r12_clock_power_attempt.rst).
+  Release 1.1's recovery took the ratio from 54.1% to 51.2%; even a clock tree with no power above the unit gates
+  would leave 42 to 43% (run R). Meeting 40% needs an architecture change, which no report has yet asked for.
 - CI time: 1,409 s at 309808d (1,955 s at 566c37b) against the 20-minute aim; the flow through global placement
   alone takes about 24 minutes on this machine kind (see Use). Not a sign-off target, so it has no pending row.
 
+Known limit without a row: the Liberty models' clock-to-output arcs are 0.4 to 1.9 ps faster than the routed
+netlist's in run AI (reg_ack at the slow corner 1.92 ps, 0.64%; in release 1.0 2.07 ps, the one row beyond the
+check's 2 ps). The model holds each port wire as a lumped pin capacitance and leaves out part of its RC delay,
+which grows with the wire's resistance, about 1 kohm on reg_ack (runs/r16_release_1_0.rst).
+
 Checked only in part, by the sign-off command's own notes: the DRC deck runs on 84 of the die's 416 windows in
-each draw. Eleven draws passed on run W's GDS (the default and seeds 2 to 11), whose geometry run X's repeats,
-and cover 303 of the windows, as scripts/drc_window_count.py counts them from the window files; 81 of the 113 never drawn lie in the four rows over
-the SRAMs, and those 113 were not checked. 17 draws on run S's GDS had covered 321 windows of that layout. 123 of
-36,166 compare points of the RTL-to-netlist check rest on random simulation instead of a proof. Four mutants of the
-main draw and seven of the review draws survive, each changing logic whose value no port shows
-(runs/function_bench_mutants.rst).
+each draw. On run AI's GDS only the default draw ran, and passed. Eleven draws passed on run W's GDS (the default
+and seeds 2 to 11), whose geometry runs X and Z repeat, and cover 303 of the windows, as
+scripts/drc_window_count.py counts them from the window files; 81 of the 113 never drawn lie in the four rows over
+the SRAMs, and those 113 were not checked on any layout. Release 1.1's layout differs from those from the clock
+tree on, and the seed draws were not repeated on it. 133 of 36,166 compare points of the RTL-to-netlist check rest
+on random simulation instead of a proof in run AI (123 in release 1.0). Four mutants of the main draw and seven of
+the review draws survive, each changing logic whose value no port shows (runs/function_bench_mutants.rst).
 
 ## Use
 
@@ -174,8 +188,12 @@ it. The flow step alone is over the aim on this machine kind, so CI time stays o
 | `make other-k` | the bench and model cases at K = 4, 5 and 6 |
 
 build/ may be a link to a cache folder; every result is rebuilt from the committed files. runs/signoff.csv is
-written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds the figures of runs W and X.
-`make signoff` took 3 hours 29 minutes in run S on 12 threads: 50 minutes to global route, 33 for detailed
+written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds the figures of record run AH,
+which run AI repeats. `make signoff` from a clean checkout took 3 hours 8 minutes in run AI on 12 threads: 38
+minutes to global route, 32 for detailed route, 52 for the ECO stage with its fresh global route and second
+detailed route, 13 for the swap and threshold stages, 4 for the final stage and GDS, 42 for the sign-off run with
+the own checks beside it and 5 for the hand-off views (peak memory 23.7 GB). It took 3 hours 29 minutes in run S
+on 12 threads: 50 minutes to global route, 33 for detailed
 route, 38 for the ECO stage with its second detailed route, 5 for the final stage and GDS, 58 for the sign-off
 run, 21 for the own checks and 5 for the hand-off views. Run W's machine was about twice as slow in the router:
 from global route, detailed route took 58 minutes, the ECO stage 88, the swap stage 10, the final stage and GDS
