@@ -270,9 +270,12 @@ Pending and checked in part
   specification's 40% (idle 6.7% meets 15%). The cause is release 1.0's: the partial-load inputs at fanout 8 keep
   the matcher, queue pairs and residue stores near full load; with no power above the unit gates the ratio would
   still be about 42% (run R). Meeting 40% was not a goal of this release.
-- DRC: the deck ran on its default draw of 84 of the 416 windows on run AI's GDS and passed. The further seed
-  draws of release 1.0 were made on run W's and Z's GDS and were not repeated on this layout, which differs from
-  those after the clock-tree step.
+- DRC: the deck runs on 84 of the die's 416 windows in each draw. On run AI's GDS the default draw passed in the
+  sign-off run, and after it ``signoff run signoff/snowdon_mcs.toml --only drc --seed N -j 3`` for N = 2 to 9,
+  four at a time in the release folder with their own --out folders, passed in every draw (21 to 23 minutes
+  each). scripts/drc_window_count.py counts 286 of the 416 windows drawn (144 after seed 2, 239 after seed 5);
+  86 of the 130 never drawn lie in the four rows over the SRAMs (rows 9 to 12 of 13), and those 130 were not
+  checked on this layout.
 - Equivalence: in the RTL-to-netlist check, 133 of the 36,166 compare points (11,310 of 11,443 registers' next
   states proved) rest on 64 random runs of 20,000 cycles instead of a proof, with 0 differences; release 1.0's
   records give 123. The synthesized netlist is the same, and why ten more points went unproved was not read.

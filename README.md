@@ -155,11 +155,10 @@ check's 2 ps). The model holds each port wire as a lumped pin capacitance and le
 which grows with the wire's resistance, about 1 kohm on reg_ack (runs/r16_release_1_0.rst).
 
 Checked only in part, by the sign-off command's own notes: the DRC deck runs on 84 of the die's 416 windows in
-each draw. On run AI's GDS only the default draw ran, and passed. Eleven draws passed on run W's GDS (the default
-and seeds 2 to 11), whose geometry runs X and Z repeat, and cover 303 of the windows, as
-scripts/drc_window_count.py counts them from the window files; 81 of the 113 never drawn lie in the four rows over
-the SRAMs, and those 113 were not checked on any layout. Release 1.1's layout differs from those from the clock
-tree on, and the seed draws were not repeated on it. 133 of 36,166 compare points of the RTL-to-netlist check rest
+each draw. On run AI's GDS (release 1.1) nine draws passed (the default and seeds 2 to 9) and cover 286 of the
+windows, as scripts/drc_window_count.py counts them from the window files; 86 of the 130 never drawn lie in the
+four rows over the SRAMs, and those 130 were not checked on this layout. On run W's GDS, whose geometry release
+1.0's runs X and Z repeat, eleven draws had covered 303 windows. 133 of 36,166 compare points of the RTL-to-netlist check rest
 on random simulation instead of a proof in run AI (123 in release 1.0). Four mutants of the main draw and seven of
 the review draws survive, each changing logic whose value no port shows (runs/function_bench_mutants.rst).
 
