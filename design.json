@@ -29,9 +29,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=idle", "+test=partial", "+test=latency", "+test=reset_core",
-                 "+test=reset_reg", "+test=errors", "+test=registers +verilator+rand+reset+2", "+test=cases", "+test=random +seed=1 +verilator+rand+reset+2",
-                 "+test=random +seed=2 +verilator+rand+reset+2", "+test=arrival"]
+    "plusargs": ["+test=workload", "+test=idle+waiting_classes", "+test=partial", "+test=latency", "+test=reset_core",
+                 "+test=reset_reg", "+test=errors+drop_while_held", "+test=registers +verilator+rand+reset+2", "+test=cases", "+test=random +seed=1 +verilator+rand+reset+2",
+                 "+test=random +seed=2 +verilator+rand+reset+2", "+test=arrival+waiting_inputs"]
   },
   "spec": "doc/specification.rst",
   "model": "model/mcs_model.py",

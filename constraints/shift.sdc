@@ -5,9 +5,8 @@ set_clock_uncertainty -setup 35 [all_clocks]   ;# ps and fF throughout, as in th
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Scan shift: every scan flop takes its SI input.
-set_case_analysis 1 [get_ports scan_en]
-# Scan shift: clock gates pass the clock and the raw resets bypass their synchronizers.
+# Scan shift: clock gates pass the clock and the raw resets bypass their synchronizers. The tester holds test_mode
+# at 1 for the whole test session, so it is a constant here. scan_en is left free and timed below.
 set_case_analysis 1 [get_ports test_mode]
 
 # ON-CHIP VARIATION
@@ -48,6 +47,12 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $tester_out $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
+# SCAN ENABLE
+# scan_en switches the SE pins between shift and capture. It is timed from clk, whose 31 chains hold all but the
+# 66 flops of chain 31, with the tester's budget.
+set_input_delay {*}$core_outside -max $tester_in [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
 # CLK_REG: SCAN CHAIN 31 AND THE REGISTER PORT
 set register_outside [at_mean_arrival clk_reg]
 
@@ -85,3 +90,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
 # No hold check from clk_reg to clk, for the same reason.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+
+# SCAN ENABLE INTO THE CLK_REG CHAIN
+# From clk, scan_en reaches the SE pins of chain 31 across the crossing bound of one core period, which its 3 ns
+# tester budget cannot meet, and the two test clocks have no fixed phase. The tester therefore switches scan_en
+# only while clk_reg stands, and these pins are held at 1 here.
+set register_scan_enables [get_pins {rst_reg_after*/SE u_regs/u_ack_sync/q*/SE u_regs/u_core_reset_sync/q*/SE
+  u_regs/config_reg*/SE u_regs/config_send*/SE u_regs/link_wait*/SE u_regs/read_in_reset*/SE u_regs/reg_ack*/SE
+  u_regs/reg_rdata*/SE u_regs/request_*/SE u_regs/user_wait*/SE}]
+set_case_analysis 1 $register_scan_enables

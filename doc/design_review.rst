@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, by reviewers with no part in the plan, each
-working concrete cases through it. A second reading of the plan and the requirements added R-14 to R-17. Each row
+working concrete cases through it. A second reading of the plan and the requirements added R-14 to R-17. R-18 to
+R-20 are faults of release 1.1, repaired in release 1.2. Each row
 gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers
 it. Bench runs are named by their plusargs (``test=NAME``) and model cases by their file in tests/cases. The
 status column says what the latest recorded run showed; runs/ has the figures.
@@ -146,3 +147,29 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - Two write-back phases per input (n + 1 and n + 5); a record is at most 12 cycles behind its head.
      - case two_records_one_slot
      - passes (runs S and T)
+   * - R-18
+     - Fifteen inputs send broadcasts until their heads reach age 255 and weight 1023. A fanout-1 head on the
+       sixteenth input stops at 1022 and loses its output in every slot, and a class-1 head at 255 + 8 + 2 never
+       outweighs a full class-2 region at 42 << 3 under CONFIG 0x0c. The age saturates and the weight stops
+       growing, so a head can wait for as long as the load lasts.
+     - high
+     - A head at age 255 takes the cap of 1023, equal weights inside an input go to the head queued first, and the
+       specification states the waiting bound.
+     - test=arrival+waiting_inputs; test=idle+waiting_classes; case class_ties
+     - open until run AJ
+   * - R-19
+     - A bad descriptor taken while a good one waits in the hold register for a full region stays in the capture
+       register with ``desc_ready`` low until the load window, and its drop is counted late.
+     - medium
+     - A drop leaves the capture register in the next cycle, and only a move waits for the hold register.
+     - test=errors+drop_while_held
+     - open until run AJ
+   * - R-20
+     - Mode shift holds ``scan_en`` by case analysis, so no sign-off mode times it into the 11,500 SE pins, while
+       the flow relaxes it on a reason that no check stood behind.
+     - medium
+     - Mode shift leaves ``scan_en`` free with the tester's 3 ns input delay on ``clk``, whose chains hold all but
+       66 flops, and the flow's bound of six core cycles lies inside it. The tester changes ``scan_en`` only while
+       ``clk_reg`` stands, so chain 31's SE pins are held at 1 in that mode.
+     - sign-off timing in mode shift; CI step scan_enable on the stitched database
+     - open until run AJ

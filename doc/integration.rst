@@ -100,7 +100,10 @@ Test
 ----
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation. In mode ``shift`` both clocks run at 100 MHz and
-the scan ports are timed with 30% of the period each way for the tester. The 32 chains hold 31 chains of ``clk``
+the scan ports are timed with 30% of the period each way for the tester. ``test_mode`` is held at 1 for the whole
+test session. ``scan_en`` is timed from ``clk`` in the same way, so it must reach the block's pin within 3 ns of a
+``clk`` edge, and it may change only while ``clk_reg`` stands, since sign-off holds the SE pins of the ``clk_reg``
+chain at 1. The Liberty models are written in mode ``func`` and carry no scan timing. The 32 chains hold 31 chains of ``clk``
 flops (372 flops each, the last 359) and one of the 66 ``clk_reg`` flops. Each SDFHx1 passes its bit inverted,
 so a bit leaves a chain inverted when the chain has an odd number of inversions: in run W only chain 30
 (build/checks/scan/chains.txt lists every chain). The four synchronizer first stages and the four reset

@@ -48,9 +48,12 @@ core reset and during the record initialisation after it. An input accepts at mo
 queues (capture and hold registers), and in steady state one per slot.
 
 A descriptor with a parity error (the XOR of its 64 bits is 1) or an empty destination bitmap is accepted and
-dropped, and its input's counter in DROPS increments (saturating at 65,535). It is never granted.
+dropped in the next cycle, whether or not the hold register is full, and its input's counter in DROPS increments
+(saturating at 65,535). It is never granted.
 
 Every accepted good descriptor is granted, possibly over several slots, until its destination bitmap is covered.
+Once at its class's head, it waits at most the bound given in the specification (Weights and keys, waiting bound)
+for slots in which its input has priority 15 and its residue has an output free of backpressure.
 Each grant of a descriptor carries its pointer and the outputs served in that slot, and the last grant has
 ``grant_last`` set. An output is granted to at most one input in a slot, and never while its backpressure was
 1 when sampled. Descriptors of one input and one class are granted in acceptance order; classes of one input are
@@ -169,6 +172,9 @@ power-up                      with every flop unknown, ``desc_ready`` is known f
 Modes
 -----
 
-Mode ``func`` has ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` has both at 1, both clocks at 10 ns, clock
-gates open and reset synchronizers bypassed; chains 0 to 30 hold ``clk`` flops and chain 31 the ``clk_reg`` flops.
+Mode ``func`` has ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` has ``test_mode`` at 1 for the whole test
+session, both clocks at 10 ns, clock gates open and reset synchronizers bypassed. Chains 0 to 30 hold ``clk``
+flops and chain 31 the ``clk_reg`` flops. ``scan_en`` is 1 while the chains shift. It is timed from ``clk`` like the
+other test inputs of that clock, with 3 ns of the cycle outside the block, and may change only while ``clk_reg``
+stands, because the two test clocks have no fixed phase.
 Scan outputs come from SDFHx1 QN pins, so data on a chain is inverted at each flop.

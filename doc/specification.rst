@@ -212,8 +212,8 @@ For each valid head of input i in phase 0:
   when it is refilled (0.87 ms of waiting).
 - length = the written entries of the head's region (0 to D), saturated at 63.
 - fanout = ones in the head's residue (1 to 16).
-- weight = min(1023, (age << AGE_SHIFT) + (length << LENGTH_SHIFT) + (fanout << FANOUT_SHIFT)), with the three
-  shifts (0 to 3) from CONFIG.
+- weight = 1023 when age is 255, else min(1023, (age << AGE_SHIFT) + (length << LENGTH_SHIFT) + (fanout <<
+  FANOUT_SHIFT)), with the three shifts (0 to 3) from CONFIG. The value 1023 is the cap.
 
 The priority P of input i in slot j (j = slot count in that slot) is the two-way shifting priority of the
 dynamic-weight reference document (Yang et al., multicast scheduling with a dynamic weight, section on the input
@@ -222,18 +222,32 @@ priorities of a slot are a permutation of 0 to 15, so no two inputs tie, and ove
 every other input in exactly half of them.
 
 First-iteration key of a nominee: {4'hF, weight[9:0], P[3:0]} (18 bits). Inside an input the nominee is the
-eligible head with the largest {weight, class}, so equal weights go to the larger fanout class. A head is
-eligible in phase 1 when it is valid and its residue has a destination that is not backpressured. Its request is
-residue and not backpressured.
+eligible head with the largest weight. Equal weights go to the head queued first, and equal time stamps to the
+larger fanout class. Stamp a counts as earlier than stamp b when (b - a) mod 65,536 is 1 to 32,767, which orders
+every two heads queued less than 32,768 slots apart. A head is eligible in phase 1 when it is valid and its
+residue has a destination that is not backpressured. Its request is residue and not backpressured.
 
 Second-iteration key of a loser's head: {15 - t, weight[9:0], P[3:0]}, where t is the number of destinations of
 its residue that are taken (backpressured or granted in the first iteration). A head is eligible in phase 5 when
 it is valid and has a destination that is not taken, so t is at most 15. Inside an input the nominee is the
-eligible head with the largest {15 - t, weight, class}. Its request is residue and not taken.
+eligible head with the largest {15 - t, weight}, with equal ranks ordered as in the first iteration. Its request
+is residue and not taken.
 
 An output grants the nominee with the largest key among those that request it. Keys differ in their low four
 bits, so the grant is unique. An input wins in at most one iteration, for its one nominee, and is served on every
 output that granted it.
+
+Waiting bound. A head is at the cap at the latest 255 slots after its descriptor was queued, and from then on it
+loses its input's first nomination only to an eligible head queued earlier. In a slot where its input has
+priority 15, the first-iteration nominee wins every output that it requests. Of the input's other classes, at
+most (K - 1)(D + 1) descriptors were queued earlier, each with at most 16 destinations. So a head at the cap is
+granted at the latest in the (16 (K - 1)(D + 1) + 1)-th slot in which its input has priority 15 and its residue
+has a destination free of backpressure: 1,377 such slots at K = 3, 1,585 at K = 4, 1,665 at K = 5 and 1,761 at
+K = 6. Without backpressure every such nominee is served whole, the count is (K - 1)(D + 1) + 1, and since
+priority 15 comes twice in every 32 slots, a head is granted within 255 + 16 ((K - 1)(D + 1) + 1) + 15 slots of
+being queued: 1,662 slots at K = 3 and 2,046 at K = 6. A head whose input has no descriptor queued earlier is
+granted at the latest in the first slot at the cap in which its input has priority 15 and its residue has a
+destination free of backpressure.
 
 Grant update in phase 8: served = outputs granting the input in either iteration; residue = residue and not
 served; copies served increases by the ones in served; last = (new residue = 0). A head with last set is released
@@ -248,7 +262,8 @@ where ``desc_valid[i]`` and ``desc_ready[i]`` are both 1, into the capture regis
 checked: a parity error or an empty destination bitmap drops it and increments the matching saturating counter
 (``DROPS`` register; a descriptor with both faults counts as a parity error), otherwise it moves to the hold register with its class. The time stamp is replaced by
 the slot count of the load window in which the descriptor enters its queue, by direct load or by write, so ages
-count in the block's own slots whatever the sender wrote. The capture register empties when its descriptor moves on or is dropped. Ready is 1 only
+count in the block's own slots whatever the sender wrote. The capture register empties when its descriptor is
+dropped, which needs no room in the hold register, or moves on to an empty or emptying hold register. Ready is 1 only
 while the capture register is empty or emptying, the slice clock runs and the core is out of reset.
 
 Load window. A release is decided in phase 8 and known in phase 9. Per input, in order:

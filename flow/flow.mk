@@ -23,7 +23,8 @@ RTL = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".jo
 SDC = constraints/func.sdc constraints/flow.sdc
 
 .PHONY: synth synth-trial floorplan pdn power-sources scan global_place stitch place cts global_route route final \
-  gds eco eco-swap eco-vt handoff handoff-reports sram-power-views signoff clock-check check-floorplan check-floorplan-bad clean-flow FORCE
+  gds eco eco-swap eco-vt handoff handoff-reports sram-power-views signoff clock-check check-floorplan check-floorplan-bad \
+  check-scan-enable check-scan-enable-bad clean-flow FORCE
 
 # CONTENT STAMPS
 # Each stage depends on build/flow/STAGE.inputs, the sha256 sums of the files that it reads. The stamp is rewritten
@@ -326,6 +327,20 @@ check-floorplan-bad: $(CHECK_DB)
 	  echo "check_floorplan passed settings with M8 for signals"; exit 1; fi
 	grep FAIL $(BAD)/layer.log
 	echo "check_floorplan failed on both bad inputs, as it should"
+
+# SCAN ENABLE TIMING
+# Mode shift must time scan_en into every SE pin. The check must fail on that mode with scan_en held constant.
+check-scan-enable: $(CHECK_DB)
+	SHIFT_SDC=constraints/shift.sdc CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/scan_enable_timing.tcl
+
+check-scan-enable-bad: $(CHECK_DB)
+	mkdir -p $(BAD)
+	cp constraints/shift.sdc $(BAD)/shift_scan_en_constant.sdc
+	echo 'set_case_analysis 1 [get_ports scan_en]' >> $(BAD)/shift_scan_en_constant.sdc
+	if SHIFT_SDC=$(BAD)/shift_scan_en_constant.sdc CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/scan_enable_timing.tcl \
+	  > $(BAD)/scan_en_constant.log 2>&1; then echo "scan_enable_timing passed with scan_en constant"; exit 1; fi
+	grep FAIL $(BAD)/scan_en_constant.log
+	echo "scan_enable_timing failed with scan_en constant, as it should"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

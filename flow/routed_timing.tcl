@@ -41,9 +41,9 @@ proc time_routed {spef} {
   read_parasitics $spef
   read_timing
   source flow/scan_timing.tcl
-  # Both scan controls are constants in every sign-off mode, so the hold of their own paths into SE pins and
-  # gate test enables is no check there. The shift paths start at flops and keep theirs.
-  set_false_path -hold -from [get_ports {scan_en test_mode}]
+  # test_mode is a constant in both sign-off modes, so the hold of its paths into the gates' test enables is no
+  # check there. scan_en keeps its hold check, which sign-off makes in mode shift.
+  set_false_path -hold -from [get_ports test_mode]
   read_parasitics $spef
 }
 

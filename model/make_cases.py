@@ -442,7 +442,8 @@ def priority_ties(classes):
 
 # CLASS TIES
 # CONFIG 0x22 gives 4 per slot of age and 4 per destination. For each pair of classes the lower class head is
-# older by d slots and the higher class head has d more destinations, so their weights are equal.
+# older by d slots and the higher class head has d more destinations, so their weights are equal and the older
+# head is nominated first.
 def class_ties(classes):
     config = 0x22
     case = Case("class_ties", classes, config)
@@ -462,16 +463,16 @@ def class_ties(classes):
             newer = case.arrive(slot + delay, index, high_outputs, 2)
             case.mask(slot + 1, low_outputs)
             case.mask(slot + delay + 1, 0)
-            checks.append((slot + delay + 1, index, newer, older, high))
+            checks.append((slot + delay + 1, index, newer, older, low))
             slot += delay + 3
         repeat += 1
     case.run(slot + 2)
     case.finish()
-    for tie_slot, index, newer, older, high in checks:
+    for tie_slot, index, newer, older, low in checks:
         trace = case.traces[tie_slot]
-        assert (1, index, high) in trace.class_ties, f"class_ties: no tie in slot {tie_slot}"
-        assert [g[1] for g in trace.grants if g[0] == index] == [newer]
-        assert [g[1] for g in case.traces[tie_slot + 1].grants if g[0] == index] == [older]
+        assert (1, index, low) in trace.class_ties, f"class_ties: no tie in slot {tie_slot}"
+        assert [g[1] for g in trace.grants if g[0] == index] == [older]
+        assert [g[1] for g in case.traces[tie_slot + 1].grants if g[0] == index] == [newer]
     assert {index % 2 for _, index, *_ in checks} == {0, 1}
     return case
 
@@ -597,6 +598,83 @@ def weight_spread(classes):
     return heavy_contention(classes, "weight_spread", 0x0F, seed="weight_spread_a")
 
 
+# ORDER AT THE CAP
+# CONFIG 0x30 weighs age and eight per destination, so heads of different classes reach one weight only at age
+# 255. Each tester input queues one head of every class, in rising and then in falling class order, on its own
+# output and on outputs of other inputs, and backpressure holds them until the youngest is 255 slots old. With
+# only the own outputs then freed, every input must serve its heads in the order it queued them.
+def capped_order(classes):
+    config = 0x30
+    case = Case("capped_order", classes, config)
+    largest = CLASS_BOUNDS[classes][-1]
+    testers = 8 if largest <= 9 else 4
+    checks = []
+    for order in (list(range(classes)), list(reversed(range(classes)))):
+        for first in range(0, NUM_INPUTS, testers):
+            group = range(first, first + testers)
+            fillers = [o for o in range(16) if o not in group]
+            slot = max(case.model.slot, START_SLOT)
+            case.mask(slot, ALL_OUTPUTS)
+            queued = defaultdict(list)
+            for step, class_id in enumerate(order):
+                fanouts = [f for f in class_fanouts(classes, class_id) if f <= len(fillers) + 1]
+                for index in group:
+                    spread = case.random.sample(fillers, case.random.choice(fanouts) - 1)
+                    queued[index].append(case.arrive(slot + step, index, 1 << index | bits(spread), 0))
+            release = slot + classes - 1 + 255
+            case.mask(release, ALL_OUTPUTS & ~bits(group))
+            case.mask(release + classes, 0)
+            checks.append((release, queued))
+            case.run(release + classes)
+            while not case.model.idle():
+                case.run(case.model.slot)
+    case.finish()
+    for release, queued in checks:
+        for step in range(classes):
+            trace = case.traces[release + step]
+            for index, pointers in queued.items():
+                seen = [(g[1], g[2]) for g in trace.grants if g[0] == index]
+                assert seen == [(pointers[step], 1 << index)], f"capped_order: slot {trace.slot} input {index}"
+    return case
+
+
+# SPLIT KEYS
+# CONFIG 0x03 weighs eight per slot of age and one per destination. On each output an older and a younger class 0
+# head meet with weights of 257 and 9, or 16m + 17 and 16m + 9, so the older key is larger only in its upper bits
+# and the younger one only in its lower bits. The pairs cross every level of the output compare trees, with the
+# older head on either side.
+def split_keys(classes):
+    config = 0x03
+    case = Case("split_keys", classes, config)
+    checks = []
+    for distance, shifts in ((4, (0, 4, 8, 12)), (8, (0, 8)), (1, (0, 8))):
+        pairs = [(index, index + distance) for index in range(NUM_INPUTS) if (index // distance) % 2 == 0]
+        for older_side in (0, 1):
+            for shift in shifts:
+                if case.random.random() < 0.5:
+                    offset = case.random.randrange(8)
+                    ages = (32 + 2 * offset, 2 * offset + 1)
+                else:
+                    offset = case.random.randrange(15)
+                    ages = (2 * offset + 2, 2 * offset + 1)
+                slot = max(case.model.slot, START_SLOT)
+                release = slot + ages[0]
+                outputs = [(number + shift) % 16 for number in range(len(pairs))]
+                case.mask(slot, bits(outputs))
+                case.mask(release, 0)
+                for pair, output in zip(pairs, outputs):
+                    older, younger = pair if older_side == 0 else pair[::-1]
+                    first = case.arrive(release - ages[0], older, 1 << output, 0)
+                    second = case.arrive(release - ages[1], younger, 1 << output, 0)
+                    checks.append((release, older, first, younger, second, 1 << output))
+                case.run(release + 2)
+    case.finish()
+    for release, older, first, younger, second, output in checks:
+        assert [(g[1], g[2]) for g in case.traces[release].grants if g[0] == older] == [(first, output)]
+        assert [(g[1], g[2]) for g in case.traces[release + 1].grants if g[0] == younger] == [(second, output)]
+    return case
+
+
 CASES = (
     fanout1_saturated,
     arrival_vs_release,
@@ -612,6 +690,8 @@ CASES = (
     heavy_contention,
     aged_contention,
     weight_spread,
+    capped_order,
+    split_keys,
 )
 
 

@@ -2,6 +2,7 @@
 import argparse
 import sys
 from collections import deque
+from functools import cmp_to_key
 from dataclasses import dataclass, field
 
 # SIZES AND TABLES
@@ -26,6 +27,23 @@ def count_ones(value):
 def input_priority(index, slot):
     rotated = (index - slot) % 16
     return 15 - rotated if (slot >> 4) & 1 else rotated
+
+
+def queued_first(stamp, other):
+    return 0 < (other - stamp) & 0xFFFF < 0x8000
+
+
+# Nomination order inside an input: the larger rank, then the head queued first, then the larger class.
+def ahead(state, a, b):
+    if a[:2] != b[:2]:
+        return -1 if a[:2] > b[:2] else 1
+    stamp_a = state.heads[a[2]].stamp
+    stamp_b = state.heads[b[2]].stamp
+    if queued_first(stamp_a, stamp_b):
+        return -1
+    if queued_first(stamp_b, stamp_a):
+        return 1
+    return -1 if a[2] > b[2] else 1
 
 
 def fanout_class(classes, fanout):
@@ -139,7 +157,7 @@ class Scheduler:
         length_shift = (self.config >> 2) & 3
         fanout_shift = (self.config >> 4) & 3
         total = (age << age_shift) + (length << length_shift) + (count_ones(head.residue) << fanout_shift)
-        return min(total, 1023)
+        return 1023 if age == 255 else min(total, 1023)
 
     def awake(self, index):
         state = self.inputs[index]
@@ -225,7 +243,7 @@ class Scheduler:
                 ranked.append((upper, weights[index][class_id], class_id))
             if not ranked:
                 return None
-            ranked.sort(reverse=True)
+            ranked.sort(key=cmp_to_key(lambda a, b: ahead(state, a, b)))
             upper, weight, class_id = ranked[0]
             tie = len(ranked) > 1 and ranked[1][:2] == (upper, weight)
             key = upper << 14 | weight << 4 | priority[index]
@@ -376,6 +394,21 @@ def self_test():
     expect("split record", model.record(4, 1), (0x400 << 16 | 0x2, 1 << 24 | 1 << 21 | 2 << 16 | 50))
     traces = run_slots(model, {}, {}, 52)
     expect("split slot 52", traces[52].grants, [(4, 0x400, 0x2, 1)])
+    # Cap. With CONFIG 0x0c a head of age 255 would weigh 255 + 8 + 2 = 265 by the sum, but it takes the cap
+    # and beats a head of its input that weighs 1 + 336 + 8 = 345 by its region length.
+    model = Scheduler(3, config=0x0C)
+    model.slot = 300
+    state = model.inputs[7]
+    state.heads[1] = Head(0x701, 0x0003, 45, 1, 0, True)
+    state.heads[2] = Head(0x702, 0xFF00, 299, 2, 0, True)
+    expect("cap weight", model.weight(state.heads[1], 1), 1023)
+    expect("length weight", model.weight(state.heads[2], 42), 345)
+    ranked = sorted([(15, 264, 1), (15, 264, 2)], key=cmp_to_key(lambda a, b: ahead(state, a, b)))
+    expect("equal weights, head queued first", ranked[0][2], 1)
+    state.heads[2].stamp = 45
+    ranked = sorted([(15, 264, 1), (15, 264, 2)], key=cmp_to_key(lambda a, b: ahead(state, a, b)))
+    expect("equal weights and stamps, larger class", ranked[0][2], 2)
+    expect("stamps across the wrap", queued_first(0xFFF0, 0x0010), True)
     print("self-test passed")
 
 

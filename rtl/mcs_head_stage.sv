@@ -55,13 +55,13 @@ module mcs_head_stage
   endfunction
 
   // Tree of greater and equal terms, because the carry chain of a subtractor is too slow for phases 1 and 5.
-  function automatic logic rank_above(input logic [13:0] a, input logic [13:0] b);
+  function automatic logic rank_above(input logic [14:0] a, input logic [14:0] b);
     logic [15:0] greater;
     logic [15:0] equal;
     greater = '0;
     equal = '1;
-    greater[13:0] = a & ~b;
-    equal[13:0] = ~(a ^ b);
+    greater[14:0] = a & ~b;
+    equal[14:0] = ~(a ^ b);
     for (int span = 1; span < 16; span = span * 2) begin
       for (int i = 0; i + span < 16; i = i + 2 * span) begin
         greater[i] = greater[i + span] || (equal[i + span] && greater[i]);
@@ -160,7 +160,9 @@ module mcs_head_stage
     assign sum = (12'(age_q[c]) << weight_config.age_shift)
                + (12'(region_length[c]) << weight_config.length_shift)
                + (12'(fanout_q[c]) << weight_config.fanout_shift);
-    assign weight_next[c] = (sum[11:10] != 2'd0) ? 10'h3FF : sum[9:0];
+    // A head whose age has saturated takes the cap, so it ties with every other head at the cap and the
+    // priority and the time stamps decide, instead of a length or fanout term keeping it below forever.
+    assign weight_next[c] = (sum[11:10] != 2'd0 || age_q[c] == 8'hFF) ? 10'h3FF : sum[9:0];
   end
 
   assign weight_enable = (phase_onehot[PHASE_WEIGHT] && valid_q != '0) || clock_force;
@@ -174,6 +176,29 @@ module mcs_head_stage
 
   always_ff @(posedge weight_clk) begin
     weight_q <= weight_next;
+  end
+
+  // PHASE 0 ORDER BY TIME STAMP
+  // Bit [a][b], for a above b, is set when head a goes ahead of head b on equal ranks: b was not queued
+  // earlier. The difference of the stamps orders heads queued less than 32,768 slots apart.
+  logic [NUM_CLASSES-1:0][NUM_CLASSES-1:0] first_next;
+  logic [NUM_CLASSES-1:0][NUM_CLASSES-1:0] first_q;
+
+  for (genvar a = 0; a < NUM_CLASSES; a++) begin : g_first
+    for (genvar b = 0; b < NUM_CLASSES; b++) begin : g_pair
+      if (a > b) begin : g_above
+        logic [15:0] difference;
+
+        assign difference = stamp_q[a] - stamp_q[b];
+        assign first_next[a][b] = difference == 16'd0 || difference[15];
+      end else begin : g_other
+        assign first_next[a][b] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge weight_clk) begin
+    first_q <= first_next;
   end
 
   // PHASE 4 RE-SCORE OF LOSERS
@@ -233,15 +258,16 @@ module mcs_head_stage
   // The re-score registers keep old values while the slice sleeps, so they count only for valid heads.
   assign eligible = valid_q & ((free_of_backpressure & {NUM_CLASSES{nominate_first}}) | second_eligible_q);
 
-  // Equal ranks go to the larger class.
+  // Equal ranks go to the head queued first, and equal stamps to the larger class. The order bit is the
+  // lowest bit of the compare, so the tree keeps its depth.
   for (genvar a = 0; a < NUM_CLASSES; a++) begin : g_rank
     assign rank[a] = {score_q[a], weight_q[a]};
 
     for (genvar b = 0; b < NUM_CLASSES; b++) begin : g_order
       if (a > b) begin : g_above
-        assign ahead[a * NUM_CLASSES + b] = !rank_above(rank[b], rank[a]);
+        assign ahead[a * NUM_CLASSES + b] = rank_above({rank[a], first_q[a][b]}, {rank[b], !first_q[a][b]});
       end else if (a < b) begin : g_below
-        assign ahead[a * NUM_CLASSES + b] = rank_above(rank[a], rank[b]);
+        assign ahead[a * NUM_CLASSES + b] = rank_above({rank[a], !first_q[b][a]}, {rank[b], first_q[b][a]});
       end else begin : g_self
         assign ahead[a * NUM_CLASSES + b] = 1'b1;
       end

@@ -59,9 +59,10 @@ module mcs_ingress
   assign destination_empty = captured.destination == 16'd0;
   assign captured_class = fanout_class(count_ones(captured.destination));
 
-  assign capture_leave = capture_full & (~hold_valid | hold_take);
-  assign drop = capture_leave & (parity_error | destination_empty);
-  assign move = capture_leave & ~parity_error & ~destination_empty;
+  // A drop needs no room in the hold register, only a move waits for it.
+  assign drop = capture_full & (parity_error | destination_empty);
+  assign move = capture_full & ~parity_error & ~destination_empty & (~hold_valid | hold_take);
+  assign capture_leave = drop | move;
   assign capture_full_next = transfer | (capture_full & ~capture_leave);
 
   always_ff @(posedge clk_slice) begin

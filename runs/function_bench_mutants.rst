@@ -111,3 +111,24 @@ Seven survivors of the review draws remain. None is proved equivalent, but none 
 - seed 4, one grant port gate held open: the port registers load only with a grant and otherwise hold.
 
 The four survivors of the main draw were read again with the new checks in place, and stand as listed above.
+
+Draw after the release 1.2 repairs
+----------------------------------
+
+The repaired head stage and ingress change the netlist, so the main draw changed too. On the first bench with the
+new tests it caught 24 of 30, under the bar. Two survivors were new and each got a model case:
+
+======================================================= =====================================================
+survivor                                                case added
+======================================================= =====================================================
+order bit of input 7's class 1 and class 0 heads stuck  capped_order: on every input, heads of every class
+at 0, so class 0 wins every tie                         queued one slot apart reach the cap together under
+                                                        backpressure and must be served in queue order, in
+                                                        rising and falling class order
+equal term of output 5's final key compare stuck at 1   split_keys: older and younger heads whose keys differ
+                                                        in opposite directions in the upper and lower bits
+                                                        meet at every level of the compare tree
+======================================================= =====================================================
+
+The draw then catches 26 of 30 and the control draw 20 of 20, so ``mutants`` passes. The four survivors left are
+those of the earlier draw listed above, each on logic whose value no port shows.

@@ -47,6 +47,8 @@ step flow make -f flow/flow.mk global_place NUM_CORES="$THREADS"
 early_job=$!
 step floorplan make -f flow/flow.mk check-floorplan NUM_CORES="$THREADS"
 step floorplan_check_fails make -f flow/flow.mk check-floorplan-bad NUM_CORES="$THREADS"
+step scan_enable make -f flow/flow.mk check-scan-enable NUM_CORES="$THREADS"
+step scan_enable_check_fails make -f flow/flow.mk check-scan-enable-bad NUM_CORES="$THREADS"
 
 for job in "$early_job" "$function_job"; do
   if wait "$job"; then

@@ -31,6 +31,7 @@ module snowdon_mcs_tb;
   localparam int DIST_UNIFORM = 0;
   localparam int DIST_SELF = 1;
   localparam int DIST_SMALL = 2;
+  localparam int DIST_FIXED = 3;
 
   // backpressure drive
   localparam int BP_PLAN = 0;
@@ -247,6 +248,7 @@ module snowdon_mcs_tb;
   int parity_per_mille = 0;
   int empty_per_mille = 0;
   logic [11:0] sequence_number [INPUTS];
+  logic [15:0] fixed_destination [INPUTS];
 
   function automatic logic [15:0] next_pointer(int input_index);
     logic [15:0] pointer;
@@ -272,6 +274,7 @@ module snowdon_mcs_tb;
     case (distribution[input_index])
       DIST_SELF: destination = 16'd1 << input_index;
       DIST_SMALL: destination = bitmap_of_fanout(1 + random_below(3), 16'hFFFF);
+      DIST_FIXED: destination = fixed_destination[input_index];
       default: destination = uniform_bitmap();
     endcase
     bad_parity = 1'b0;
@@ -394,6 +397,20 @@ module snowdon_mcs_tb;
     n = after + 1;
     while (phase_of(n) != phase) n++;
     return n;
+  endfunction
+
+  // Two-way shifting priority of an input in a slot.
+  function automatic int input_priority(int input_index, longint slot);
+    int rotated;
+    rotated = (input_index - int'(slot % 16) + 16) % 16;
+    return ((slot / 16) % 2 == 0) ? rotated : 15 - rotated;
+  endfunction
+
+  function automatic longint next_top_priority_slot(int input_index, longint from_slot);
+    longint slot;
+    slot = from_slot;
+    while (input_priority(input_index, slot) != 15) slot++;
+    return slot;
   endfunction
 
   // desc_ready clears at the second edge after the edge that samples rst_n low, grants and selects at the third.
@@ -1518,6 +1535,217 @@ module snowdon_mcs_tb;
     end
   endtask
 
+  // Every input but 5 keeps a full region of broadcasts, whose heads all sit at the cap. A fanout-1 head of input 5
+  // reaches the cap 255 slots after it is queued and must then win output 9 no later than the first slot in which
+  // input 5 has priority 15.
+  task automatic test_waiting_inputs();
+    int late_input;
+    int index;
+    logic [15:0] late_pointer;
+    longint queued_slot;
+    longint bound_slot;
+    longint granted_slot;
+    late_input = 5;
+
+    // broadcasts until every head is at the cap
+    for (int i = 0; i < INPUTS; i++) begin
+      if (i == late_input) continue;
+      generator[i] = GEN_SATURATE;
+      distribution[i] = DIST_FIXED;
+      fixed_destination[i] = 16'hFFFF;
+    end
+    wait_slots(700);
+
+    // late head loaded directly
+    late_pointer = next_pointer(late_input);
+    offer(late_input, make_descriptor(late_pointer, 16'h0200, 1'b0), cycle_of(slot_now() + 1, 0));
+    while (offers[late_input].size() > 0) @(cycle_done);
+    index = find_entry(late_input, late_pointer);
+    book[late_input][index].stamp_known = 1'b1;
+    queued_slot = longint'(book[late_input][index].stamp);
+    bound_slot = next_top_priority_slot(late_input, queued_slot + 255);
+    wait_slots(3);
+    check_head_records(16'd1 << late_input, 1, 1'b0, "late head loaded");
+
+    // grant no later than the bound
+    granted_slot = -1;
+    while (granted_slot < 0 && cycle_now < cycle_of(bound_slot, 10)) begin
+      @(cycle_done);
+      if (find_entry(late_input, late_pointer) < 0) granted_slot = slot_now();
+    end
+    if (granted_slot < 0) begin
+      fail($sformatf("input %0d head queued in slot %0d was not granted by slot %0d, %s", late_input, queued_slot,
+                     bound_slot, "the first slot at the cap in which its input has priority 15 and its residue has a destination free of backpressure"));
+    end else begin
+      $display("waiting_inputs: head queued in slot %0d, granted in slot %0d, bound slot %0d", queued_slot,
+               granted_slot, bound_slot);
+    end
+
+    wait_until_cycle(cycle_of(queued_slot + 2000, 0));
+    drain(1600, "broadcasts");
+  endtask
+
+  // One input keeps a class of wide heads refilled to its full depth D, so a fanout-2 head of another class of the
+  // same input is nominated only at the cap, 255 slots after it is queued. At K = 3 the stream goes to outputs 8 to
+  // 15 under CONFIG 0x0C, and its heads weigh about D + (D << 3) + 8 = 386, while the fanout-2 head would stop at
+  // 255 + 2 without the cap. At the other K the stream goes to 14 outputs under CONFIG 0x3C, and its heads weigh
+  // about D + (D << 3) + (14 << 3), 301 at K = 6, against at most 255 + (2 << 3) = 271 for the fanout-2 head.
+  task automatic test_waiting_classes();
+    int stream_input;
+    int small_class;
+    bit full_region;
+    logic [31:0] config_value;
+    logic [15:0] stream_destination;
+    logic [15:0] small_pointer;
+    logic [31:0] word1;
+    longint first_slot;
+    longint release_slot;
+    longint queued_slot;
+    longint bound_slot;
+    longint last_slot;
+    longint granted_slot;
+    string bound_rule;
+    stream_input = 6;
+    small_class = class_of(16'h0003);
+    full_region = NUM_CLASSES == 3;
+    config_value = full_region ? 32'h0000_000C : 32'h0000_003C;
+    stream_destination = full_region ? 16'hFF00 : 16'hFFFC;
+    bound_rule = {"the first slot at the cap in which its input has priority 15 and its residue has a destination ",
+                  "free of backpressure"};
+    reg_write(ADDR_CONFIG, config_value);
+    repeat (16) @(negedge clk_reg);
+
+    // stream head blocked on output 8
+    first_slot = slot_now() + 2;
+    plan_bp(first_slot, 16'h0100);
+    for (int k = 0; k < DEPTH + 2; k++) begin
+      offer_new(stream_input, stream_destination, 1'b0, cycle_of(first_slot + 1, 0));
+    end
+    if (full_region) begin
+      // region and hold register full
+      while (offers[stream_input].size() > 0 && slot_now() < first_slot + 2 * DEPTH + 20) @(cycle_done);
+      wait_slots(2);
+      if (offers[stream_input].size() > 0 || !sampled_ready[stream_input] || book[stream_input].size() != DEPTH + 2)
+      begin
+        fail($sformatf("input %0d did not fill its region and hold register behind output 8", stream_input));
+      end
+    end else begin
+      // region, hold and capture registers full
+      small_pointer = next_pointer(stream_input);
+      offer(stream_input, make_descriptor(small_pointer, 16'h0003, 1'b0), cycle_of(first_slot + 1, 0));
+      generator[stream_input] = GEN_SATURATE;
+      distribution[stream_input] = DIST_FIXED;
+      fixed_destination[stream_input] = stream_destination;
+      while (find_entry(stream_input, small_pointer) < 0 && slot_now() < first_slot + 2 * DEPTH + 20) @(cycle_done);
+      wait_slots(2);
+      if (find_entry(stream_input, small_pointer) < 0 || sampled_ready[stream_input]) begin
+        fail($sformatf("input %0d did not fill its region, hold and capture registers behind output 8",
+                       stream_input));
+      end
+    end
+
+    // stream released; the small head is loaded in the window of the release slot or the next
+    release_slot = slot_now() + 2;
+    plan_bp(release_slot, 16'h0000);
+    if (full_region) begin
+      small_pointer = next_pointer(stream_input);
+      offer(stream_input, make_descriptor(small_pointer, 16'h0003, 1'b0), cycle_of(release_slot, 0));
+      generator[stream_input] = GEN_SATURATE;
+      distribution[stream_input] = DIST_FIXED;
+      fixed_destination[stream_input] = stream_destination;
+    end
+    wait_until_cycle(cycle_of(release_slot + 3, 0));
+    reg_read(ADDR_HEAD + 12'(2 * (8 * stream_input + small_class) + 1), word1);
+    queued_slot = longint'(word1[15:0]);
+    if (!word1[24] || word1[23:21] != 3'(small_class) || queued_slot < release_slot || queued_slot > release_slot + 1)
+    begin
+      fail($sformatf("HEAD input %0d class %0d word 1 reads %h after the release in slot %0d", stream_input,
+                     small_class, word1, release_slot));
+      queued_slot = release_slot + 1;
+    end
+    bound_slot = next_top_priority_slot(stream_input, queued_slot + 255);
+
+    // grant at the cap, no later than the bound
+    // The stream keeps running past the bound, so a late grant is told apart from none.
+    last_slot = queued_slot + 2000;
+    granted_slot = -1;
+    while (granted_slot < 0 && cycle_now < cycle_of(last_slot, 10)) begin
+      @(cycle_done);
+      if (find_entry(stream_input, small_pointer) < 0) granted_slot = slot_now();
+    end
+    if (granted_slot < 0) begin
+      fail($sformatf("input %0d class %0d head queued in slot %0d was not granted by slot %0d, bound slot %0d, %s",
+                     stream_input, small_class, queued_slot, last_slot, bound_slot, bound_rule));
+    end else if (granted_slot < queued_slot + 255) begin
+      fail($sformatf("input %0d class %0d head queued in slot %0d was granted in slot %0d, before the cap",
+                     stream_input, small_class, queued_slot, granted_slot));
+    end else if (granted_slot > bound_slot) begin
+      fail($sformatf("input %0d class %0d head queued in slot %0d was granted in slot %0d, after bound slot %0d, %s",
+                     stream_input, small_class, queued_slot, granted_slot, bound_slot, bound_rule));
+    end else begin
+      $display("waiting_classes: head queued in slot %0d, granted in slot %0d, bound slot %0d", queued_slot,
+               granted_slot, bound_slot);
+    end
+    drain(600, "class stream");
+    reg_write(ADDR_CONFIG, CONFIG_RESET);
+    repeat (16) @(negedge clk_reg);
+  endtask
+
+  // Input 3 fills its class-0 region and hold register behind a head blocked on output 12. A bad descriptor then
+  // needs no room in the hold register, so it is dropped at once and the capture register takes the next.
+  task automatic test_drop_while_held();
+    int held_input;
+    longint first_slot;
+    longint limit;
+    longint taken_cycle;
+    held_input = 3;
+    reg_write(ADDR_DROPS + 12'(held_input), 32'd0);
+    parity_drops[held_input] = 0;
+    empty_drops[held_input] = 0;
+
+    // region and hold register filled
+    first_slot = slot_now() + 2;
+    plan_bp(first_slot, 16'h1000);
+    for (int k = 0; k < DEPTH + 2; k++) offer_new(held_input, 16'h1000, 1'b0, cycle_of(first_slot + 1, 0));
+    while (offers[held_input].size() > 0 && slot_now() < first_slot + 2 * DEPTH + 20) @(cycle_done);
+    wait_cycles(30);
+    if (offers[held_input].size() > 0 || !sampled_ready[held_input]) begin
+      fail($sformatf("input %0d did not take %0d descriptors or is not ready with only its hold register full",
+                     held_input, DEPTH + 2));
+    end
+
+    // first bad descriptor
+    offer_new(held_input, 16'h1000, 1'b1, cycle_now + 1);
+    limit = cycle_now + 40;
+    while (offers[held_input].size() > 0 && cycle_now < limit) @(cycle_done);
+    taken_cycle = cycle_now + 1;
+    wait_cycles(1);
+    while (!sampled_ready[held_input] && cycle_now < taken_cycle + 4) @(cycle_done);
+    if (!sampled_ready[held_input]) begin
+      fail($sformatf("input %0d not ready 4 cycles after a bad descriptor was taken with the hold register full",
+                     held_input));
+    end
+    reg_expect(ADDR_DROPS + 12'(held_input), 32'h0000_0001, "DROPS with the hold register full");
+
+    // five more behind it
+    for (int k = 0; k < 5; k++) offer_new(held_input, 16'h1000, 1'b1, cycle_now + 1);
+    limit = cycle_now + 60;
+    while (offers[held_input].size() > 0 && cycle_now < limit) @(cycle_done);
+    if (offers[held_input].size() > 0) begin
+      fail($sformatf("input %0d left %0d bad descriptors untaken with the hold register full", held_input,
+                     offers[held_input].size()));
+    end
+    reg_expect(ADDR_DROPS + 12'(held_input), 32'h0000_0006, "DROPS after six bad descriptors");
+    if (book[held_input].size() != DEPTH + 2) begin
+      fail($sformatf("input %0d holds %0d descriptors behind output 12, expected %0d", held_input,
+                     book[held_input].size(), DEPTH + 2));
+    end
+
+    plan_bp(slot_now() + 2, 16'h0000);
+    drain(400, "drop while held");
+    check_drops("drop while held");
+  endtask
+
   // CASE REPLAY
   task automatic run_case(input string path);
     int fd;
@@ -1676,9 +1904,34 @@ module snowdon_mcs_tb;
     $display("cases: %0d replayed", cases);
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "partial": test_partial();
+      "latency": test_latency();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "errors": test_errors();
+      "registers": test_registers();
+      "cases": test_cases();
+      "random": test_random();
+      "arrival": test_arrival();
+      "waiting_inputs": test_waiting_inputs();
+      "waiting_classes": test_waiting_classes();
+      "drop_while_held": test_drop_while_held();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+    if (name != "cases") begin
+      drain(400, "end of test");
+      if (outstanding() != 0) fail($sformatf("%0d descriptors never finished", outstanding()));
+    end
+  endtask
+
   // MAIN
   initial begin
     int seed;
+    int first;
     set_class_table();
     for (int i = 0; i < INPUTS; i++) begin
       generator[i] = GEN_OFF;
@@ -1688,6 +1941,7 @@ module snowdon_mcs_tb;
       gap_left[i] = 0;
       burst_per_mille[i] = 0;
       sequence_number[i] = '0;
+      fixed_destination[i] = 16'hFFFF;
       accepted[i] = 0;
       parity_drops[i] = 0;
       empty_drops[i] = 0;
@@ -1708,24 +1962,14 @@ module snowdon_mcs_tb;
     endcase
     void'($value$plusargs("deadline=%d", deadline_cycle));
 
+    // Tests joined by '+' run one after another in the same run.
     start_up();
-    case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "partial": test_partial();
-      "latency": test_latency();
-      "reset_core": test_reset_core();
-      "reset_reg": test_reset_reg();
-      "errors": test_errors();
-      "registers": test_registers();
-      "cases": test_cases();
-      "random": test_random();
-      "arrival": test_arrival();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    if (test_name != "cases") begin
-      drain(400, "end of test");
-      if (outstanding() != 0) fail($sformatf("%0d descriptors never finished", outstanding()));
+    first = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == "+") begin
+        run_test(test_name.substr(first, k - 1));
+        first = k + 1;
+      end
     end
     show_totals();
     finish_run();

@@ -12,6 +12,14 @@ needs to place, clock and feed the block doc/integration.rst.
 The picture is the routed layout of run AI (release 1.1): the SRAM row along the north edge, the port pins along
 the south edge, the register port, clocks and scan on the west edge.
 
+**Release 1.2 in progress.** The RTL, the reference model and its cases, the constraints of mode shift and the
+flow's scan-control bounds have changed since release 1.1 for three repairs: a head whose age saturates now takes
+the weight cap and equal weights inside an input go to the head queued first, so every head is granted within the
+specification's waiting bound; a bad descriptor is dropped in the cycle after it is taken even while the hold
+register is full; and mode shift times ``scan_en`` from both clocks. The bench holds a test for each, which fails
+on release 1.1's RTL. No layout of the changed RTL has finished yet, so the status and every figure below are
+release 1.1's, on its own RTL.
+
 **Status: release 1.1, not signed off.** Release 1.1 is the commit that carries runs/r18_release_1_1.rst; its
 stage inputs are those of 5312292 and its record (runs/signoff.csv, record run AH) that of bacc07c, the checkout
 of run AI (later commits change only documents, records and two analysis scripts that no stage or sign-off run
