@@ -85,8 +85,12 @@ Register port
 
 An access starts when ``reg_req`` is 1 and the port is idle, and completes at the edge of ``clk_reg`` where
 ``reg_ack`` is 1. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must be stable from the start to that edge. A new
-access may start in the cycle after ``reg_ack``. Register addresses complete in 2 cycles; core addresses cross the
-clock domains and complete in about 8 to 12 cycles of ``clk_reg``.
+access may start in the cycle after ``reg_ack``. Counted from the first cycle of ``reg_req`` to the cycle of
+``reg_ack``, register addresses complete in 2 cycles. Core addresses cross the clock domains and, at the rated
+clocks, complete in 6 to 8 cycles, most often 6. A core access starts its crossing only once no CONFIG transfer is
+pending, so one made just after a CONFIG write can take up to 12 cycles, and one after two CONFIG writes in quick
+succession up to 16. The first core access after a core reset waits for the CONFIG transfer as well and takes up to
+12 cycles.
 
 Register map (word addresses; unused bits read 0, writes to read-only fields are ignored, an unused address reads
 0 and ignores writes):
@@ -125,14 +129,16 @@ register read and record write on one entry      the read returns the record fro
 at one edge                                      at most 12 cycles behind the head registers
 CONFIG write while the core is in reset          applied to the register side at once and to the core when it
                                                  leaves reset, before any other core access
-CONFIG write while the core runs                 the core applies it within about 12 clk_reg cycles, at a slot
-                                                 boundary or not; weights of the next phase 0 use it
+CONFIG write while the core runs                 the core applies it at most 12 clk_reg cycles after its
+                                                 ``reg_ack``; every phase 0 after that uses it
 read of a core address while the core is in      returns 0 and sets STATUS.READ_IN_RESET; the core state is not
 reset                                            touched
 write of a core address while the core is in     completes with no effect
 reset
-core access in flight when the core enters       completes as a read in reset (0, READ_IN_RESET set)
-reset
+core access in flight when the core enters       a core access, read or write, that the core has not answered
+reset                                            when it enters reset completes as a read in reset (0,
+                                                 READ_IN_RESET set); one that it answered just before may
+                                                 complete either way
 DROPS write and a drop in the same cycle         the counter is cleared; the drop is lost
 ================================================ ================================================================
 
@@ -161,7 +167,9 @@ register reset alone          ``reg_ack`` is 0 from the second ``clk_reg`` edge 
                               last configuration until the next CONFIG write
 first access after register   a request presented in the first cycle after ``rst_reg_n`` rises is held until the
 reset                         crossing is clear, then served normally; no earlier access is replayed
-both resets                   both domains start from reset values; the core receives the default CONFIG
+both resets                   ``rst_reg_n`` falls while ``rst_n`` is low or within 6 ``clk_reg`` cycles after it
+                              rises: both domains start from reset values and the core receives the default
+                              CONFIG. From 8 cycles after, the register reset acts alone. In between, either
 power-up                      with every flop unknown, ``desc_ready`` is known from the second edge after the edge
                               that samples ``rst_n`` at 0, and ``grant_valid``, ``grant_last`` and the ``xbar_sel``
                               valid bits from the fourth, because the gate-enable flops take the reset force one

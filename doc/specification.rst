@@ -263,8 +263,9 @@ checked: a parity error or an empty destination bitmap drops it and increments t
 (``DROPS`` register; a descriptor with both faults counts as a parity error), otherwise it moves to the hold register with its class. The time stamp is replaced by
 the slot count of the load window in which the descriptor enters its queue, by direct load or by write, so ages
 count in the block's own slots whatever the sender wrote. The capture register empties when its descriptor is
-dropped, which needs no room in the hold register, or moves on to an empty or emptying hold register. Ready is 1 only
-while the capture register is empty or emptying, the slice clock runs and the core is out of reset.
+dropped, which needs no room in the hold register, or moves on to an empty or emptying hold register. Ready is 1
+exactly while the capture register is empty, the slice clock runs, and the core is out of reset and record
+initialisation.
 
 Load window. A release is decided in phase 8 and known in phase 9. Per input, in order:
 
@@ -284,7 +285,8 @@ Load window. A release is decided in phase 8 and known in phase 9. Per input, in
    fills and holds ``desc_ready`` low.
 
 Hold timing. A descriptor transferred at the end of phase p is checked in phase p + 1 and is in the hold register
-from phase p + 2, when the capture and hold registers were empty. A held descriptor can be loaded directly at the
+from phase p + 2, when the capture register was empty and the hold register was empty or empties at the end of
+phase p + 1. A held descriptor can be loaded directly at the
 end of phase 9, 10 or 11 when it is held in that phase. It can be written when it is held in phase 10 (input 2k) or
 phase 11 (input 2k+1). So a descriptor transferred in phases 0 to 8 enters its queue in the same slot; one
 transferred in phase 9 does so for a direct load, or for a write at input 2k+1; later ones wait for the next window.
@@ -389,7 +391,9 @@ gate                         parent                    enable
 ============================ ========================= ==================================================
 root                         ``clk``                   any ``desc_valid``, any busy slice, register access,
                                                        record initialisation, reset
-slice i (16)                 root                      ``desc_valid[i]`` or slice i busy, or reset
+slice i (16)                 root                      ``desc_valid[i]`` or slice i busy, or a core-address
+                                                       access or CONFIG transfer pending (every slice), or
+                                                       reset
 head i, c (16 K)             slice i                   grant update or load of that head, or reset
 pair k (8)                   root                      an SRAM access of pair k in the next cycle
 matcher stages               root                      the phase that loads that stage, while any slice is busy
