@@ -58,13 +58,29 @@ scheme = "synchroniser"
 from = ["u_regs.request_toggle", "u_regs.ack_toggle"]
 to = ["u_regs.u_request_sync.stage1", "u_regs.u_ack_sync.stage1"]
 gated_by = ["u_regs.core_reset_level", "u_regs.u_core_reset_sync.q", "u_regs.u_register_reset_sync.q"]
+modes = ["func"]
 reason = "request and acknowledge toggles of the register port handshake; both synchronizers clear while either side's reset is seen"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.core_reset_level", "u_register_reset_sync.stage2"]
 to = ["u_regs.u_core_reset_sync.stage1", "u_regs.u_register_reset_sync.stage1"]
+modes = ["func"]
 reason = "each side receives the other side's reset as a synchronized level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_toggle"]
+to = ["u_regs.u_request_sync.stage1"]
+gated_by = ["u_regs.core_reset_level", "u_regs.u_core_reset_sync.q", "u_regs.u_register_reset_sync.q"]
+modes = ["shift"]
+reason = "request toggle of the register port handshake into the core, as in func"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.ack_toggle", "u_regs.core_reset_level"]
+modes = ["shift"]
+reason = "mode shift holds the SE pins of the clk_reg chain at 1, since the tester changes scan_en only while clk_reg stands, so the second stages of the two clk_reg synchronizers take their scan input and the first stages feed nothing there; both crossings are checked as synchronizers in func"
 
 [[crossing]]
 scheme = "qualified"
