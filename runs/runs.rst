@@ -129,4 +129,18 @@ AI    bacc07c      release 1.1: make signoff    +0.00378 0.0       +0.0121   0  
                    threads, 3 h 8 min; SIGNOFF
                    PASS with lock and record
                    compared; 9.18 mW, 51.2%
+AJ    8c0c255      repaired RTL, make signoff   -0.0125  -46.4     n/a       n/a      n/a   n/a     n/a        r19_release_1_2
+                   from a clean checkout;
+                   stopped at global route
+                   (GRT-0228) while repair
+                   chased scan_en into the
+                   clk_reg chain
+AK    752475c      make signoff --record from   +0.00650 0.0       +0.0123   0        0     121,133 15,617.5   r19_release_1_2
+                   AJ's clock tree, 12
+                   threads; SIGNOFF FAIL on
+                   two crossing entries only;
+                   9.34 mW, 51.1%
+AL    1a9dc89      signoff run on AK's layout   n/a      n/a       n/a       n/a      n/a   n/a     n/a        r19_release_1_2
+                   with the crossing entries
+                   by mode (running)
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

@@ -9,16 +9,26 @@ needs to place, clock and feed the block doc/integration.rst.
 
 ![layout](runs/layout.png)
 
-The picture is the routed layout of run AI (release 1.1): the SRAM row along the north edge, the port pins along
+The picture is the routed layout of run AK (the repaired RTL): the SRAM row along the north edge, the port pins along
 the south edge, the register port, clocks and scan on the west edge.
 
-**Release 1.2 in progress.** The RTL, the reference model and its cases, the constraints of mode shift and the
-flow's scan-control bounds have changed since release 1.1 for three repairs: a head whose age saturates now takes
-the weight cap and equal weights inside an input go to the head queued first, so every head is granted within the
-specification's waiting bound; a bad descriptor is dropped in the cycle after it is taken even while the hold
-register is full; and mode shift times ``scan_en`` from both clocks. The bench holds a test for each, which fails
-on release 1.1's RTL. No layout of the changed RTL has finished yet, so the status and every figure below are
-release 1.1's, on its own RTL.
+**Release 1.2, in sign-off, not signed off.** Three repairs of release 1.1 are in the RTL, the specification,
+the reference model, the constraints and the flow (752475c): a head whose age saturates takes the weight cap and
+equal weights inside an input go to the head queued first, so every head is granted within the specification's
+waiting bound; a bad descriptor is dropped in the cycle after it is taken even while the hold register is full;
+and mode shift times `scan_en` from `clk` with the tester's 3 ns, holding the SE pins of the `clk_reg` chain at 1
+(the tester changes `scan_en` only while `clk_reg` stands). The bench holds a test for each, which fails on
+release 1.1's RTL. Run AK laid the repaired RTL out in the frozen outline (layout picture above) and its sign-off
+run passed 27 checks, setup +6.5 ps and hold +12.3 ps among them, and failed only the crossings check, on two
+crossing entries that mode shift's held SE pins made wrong. The entries are now given by mode (52ffac5), and
+crossings then passes on the same layout in an `--only` run; run AL, the whole sign-off run again on that layout,
+had not finished when this was written. Open beside the partial-load ratio (51.1%): the frozen outline gives the
+larger netlist 53.45% starting utilization against 52% (signoff/pending). Run AK's record is runs/signoff.csv
+(1a9dc89) and its run record runs/r19_release_1_2.rst. The layout's stage inputs are those of 752475c; later
+commits change documents, records, the crossing entries and comments of flow/scan_timing.tcl, which a clean
+`make signoff` would take as a changed input of the global-route stage and rebuild from there.
+
+The status and figures below, where not marked as run AK's, are release 1.1's, on its own RTL.
 
 **Status: release 1.1, not signed off.** Release 1.1 is the commit that carries runs/r18_release_1_1.rst; its
 stage inputs are those of 5312292 and its record (runs/signoff.csv, record run AH) that of bacc07c, the checkout
@@ -65,30 +75,31 @@ the LEF's 1,845 pins, layers and outline match the pin order and the final DEF.
 
 ## Targets and results
 
-Figures from run AI (release 1.1, a clean checkout of bacc07c, 12 threads, runs/r18_release_1_1.rst), with
-release 1.0's (run Z, 60fc874, equal to runs W and X) beside them.
+Figures from run AI (release 1.1, a clean checkout of bacc07c, 12 threads, runs/r18_release_1_1.rst), with run
+AK's beside them (the repaired RTL, stage inputs of 752475c, runs/r19_release_1_2.rst). Release 1.0's are in
+runs/r16_release_1_0.rst.
 
-| target | limit | release 1.1, run AI | release 1.0, run Z |
+| target | limit | release 1.1, run AI | repaired RTL, run AK |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +3.8 ps (met) | +2.6 ps |
-| hold at SS, TT and FF | slack >= 0 | +12.1 ps at FF (met) | +9.5 ps at FF |
-| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | met |
-| port registers within 5% of the mean arrival | 55.6 ps | 45.0 ps at SS, 37.2 ps at TT, 32.3 ps at FF (met) | 45.2, 29.9, 28.2 ps |
-| clock slew at TT | 60 ps | 41.6 ps | 49.4 ps |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +3.8 ps (met) | +6.5 ps (met) |
+| hold at SS, TT and FF | slack >= 0 | +12.1 ps at FF (met) | +12.3 ps at FF (met) |
+| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | met in both modes at every corner; `scan_en` timed in mode shift |
+| port registers within 5% of the mean arrival | 55.6 ps | 45.0 ps at SS, 37.2 ps at TT, 32.3 ps at FF (met) | met (clocks check passes); figures with run AL |
+| clock slew at TT | 60 ps | 41.6 ps | met (clocks check passes); figure with run AL |
 | throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | 12 cycles |
 | first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | 25 cycles |
-| placed cells | estimate about 50,000; corrected plan about 113,000 to 117,000 at K = 3 | 117,260: 74,316 synthesized logic, 11,593 flops, 344 clock gates, 15,240 hold buffers, 12,139 repair buffers, 3,564 clock-tree cells, 64 scan port buffers; 86,208 logic cells within the sign-off size plan of 100,000 | 113,067 (counted with earlier name patterns) |
-| SLVT share | at most 25% | 1.25% (own check, final netlist) | 19.35% |
-| scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | the same |
-| outline | 2.5:1 at 52% starting utilization, frozen | 311.850 x 124.740 um, die_area_um2 goal 38,900.169 um2 passes; 52.00% (59.58% after routing, without fill) | the same outline; 58.87% after routing |
+| placed cells | estimate about 50,000; corrected plan about 113,000 to 117,000 at K = 3 | 117,260: 74,316 synthesized logic, 11,593 flops, 344 clock gates, 15,240 hold buffers, 12,139 repair buffers, 3,564 clock-tree cells, 64 scan port buffers; 86,208 logic cells within the sign-off size plan of 100,000 | 121,133 (100,051 synthesized) |
+| SLVT share | at most 25% | 1.25% (own check, final netlist) | 1.59% |
+| scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | 32 chains, longest 374; shift simulation passes |
+| outline | 2.5:1 at 52% starting utilization, frozen | 311.850 x 124.740 um, die_area_um2 goal 38,900.169 um2 passes; 52.00% (59.58% after routing, without fill) | the same frozen outline and die-area goal; 53.45% starting utilization (misses, signoff/pending) |
 | flops behind clock gates | at least 92% | 99.25% | 99.25% |
-| idle and partial-load power | 15% and 40% of full load | 6.7% and 51.2% (partial misses) of 9.18 mW, routed netlist with its parasitics; the four partial-load inputs are accepted at 100.2% of line rate over the window | 9.4% and 54.1% of 10.88 mW |
+| idle and partial-load power | 15% and 40% of full load | 6.7% and 51.2% (partial misses) of 9.18 mW, routed netlist with its parasitics; the four partial-load inputs are accepted at 100.2% of line rate over the window | 6.5% and 51.1% (partial misses) of 9.34 mW |
 | SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | pass |
 | no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | passes |
-| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.32% VSS at 33.97 mW (SRAMs 24.8 mW) | 1.20%, 1.33% at 35.7 mW |
+| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.32% VSS at 33.97 mW (SRAMs 24.8 mW) | passes (ir check); figure with run AL; 34.13 mW total |
 | DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | pass |
-| equivalence, gate-level simulation, crossings | sign-off | pass | pass |
-| mutants and coverage | sign-off bars | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% | the same |
+| equivalence, gate-level simulation, crossings | sign-off | pass | pass; crossings 8 of 10, then 12 of 12 with the entries by mode (--only run) |
+| mutants and coverage | sign-off bars | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% | pass, 26 of 30 and 20 of 20 |
 
 The SRAM views are typical only, so the IR drop, the total power and the timing of SRAM paths are estimates. The
 power ratios are of standard-cell power alone. For power and IR analysis sign-off reads copies of the SRAM views
@@ -157,6 +168,10 @@ Open (signoff/pending):
 - CI time: 1,409 s at 309808d (1,955 s at 566c37b) against the 20-minute aim; the flow through global placement
   alone takes about 24 minutes on this machine kind (see Use). Not a sign-off target, so it has no pending row.
 
+Known limit without a row: mode shift times `scan_en` from `clk` only. The 66 SE pins of the `clk_reg` chain are
+held at 1 there, because from `clk` they would take the crossing bound of one core period, which the tester's
+3 ns cannot meet, so the tester must change `scan_en` only while `clk_reg` stands (integration notes).
+
 Known limit without a row: the Liberty models' clock-to-output arcs are 0.4 to 1.9 ps faster than the routed
 netlist's in run AI (reg_ack at the slow corner 1.92 ps, 0.64%; in release 1.0 2.07 ps, the one row beyond the
 check's 2 ps). The model holds each port wire as a lumped pin capacitance and leaves out part of its RC delay,
@@ -191,6 +206,7 @@ it. The flow step alone is over the aim on this machine kind, so CI time stays o
 | `make -f flow/flow.mk signoff` | every stage to GDS, then `signoff run`, the own checks on the final design and the hand-off views |
 | `make -f flow/flow.mk handoff` | GDS, abstract LEF, Liberty for each corner, netlist, SPEF, SDC and pin order |
 | `make -f flow/flow.mk check-floorplan` | holds the stitched database to the floorplan and scan targets |
+| `make -f flow/flow.mk check-scan-enable` | holds mode shift to timing `scan_en` on the stitched database (CI; `check-scan-enable-bad` shows it fail with `scan_en` constant) |
 | `make own-checks` | four-state reset runs, scan structure and shift, gating and SLVT shares, outline, power ratios |
 | `make other-k` | the bench and model cases at K = 4, 5 and 6 |
 
