@@ -163,7 +163,7 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - medium
      - A drop leaves the capture register in the next cycle, and only a move waits for the hold register.
      - test=errors+drop_while_held
-     - open until run AJ
+     - passes (run AM)
    * - R-20
      - Mode shift holds ``scan_en`` by case analysis, so no sign-off mode times it into the 11,500 SE pins, while
        the flow relaxes it on a reason that no check stood behind.
@@ -172,4 +172,4 @@ status column says what the latest recorded run showed; runs/ has the figures.
        66 flops, and the flow's bound of six core cycles lies inside it. The tester changes ``scan_en`` only while
        ``clk_reg`` stands, so chain 31's SE pins are held at 1 in that mode.
      - sign-off timing in mode shift; CI step scan_enable on the stitched database
-     - open until run AJ
+     - passes (run AM: +5.08 ns setup at SS, +19.5 ps hold at FF)

@@ -103,8 +103,10 @@ Test
 the scan ports are timed with 30% of the period each way for the tester. ``test_mode`` is held at 1 for the whole
 test session. ``scan_en`` is timed from ``clk`` in the same way, so it must reach the block's pin within 3 ns of a
 ``clk`` edge, and it may change only while ``clk_reg`` stands, since sign-off holds the SE pins of the ``clk_reg``
-chain at 1. The Liberty models are written in mode ``func`` and carry no scan timing. The 32 chains hold 31 chains of ``clk``
-flops (372 flops each, the last 359) and one of the 66 ``clk_reg`` flops. Each SDFHx1 passes its bit inverted,
+chain at 1. With that 3 ns, run AM's worst SE pin has +5.08 ns of setup slack at SS and +19.5 ps of hold slack at
+FF in mode ``shift``, so ``scan_en`` settles at every SE pin of the ``clk`` chains within about 4.9 ns of the
+``clk`` edge at which it leaves the tester. The Liberty models are written in mode ``func`` and carry no scan timing. The 32 chains hold 31 chains of ``clk``
+flops (at most 374 flops each in run AM) and one of the 66 ``clk_reg`` flops. Each SDFHx1 passes its bit inverted,
 so a bit leaves a chain inverted when the chain has an odd number of inversions: in run W only chain 30
 (build/checks/scan/chains.txt lists every chain). The four synchronizer first stages and the four reset
 synchronizer flops are not scanned.

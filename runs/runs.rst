@@ -142,5 +142,17 @@ AK    752475c      make signoff --record from   +0.00650 0.0       +0.0123   0  
                    9.34 mW, 51.1%
 AL    1a9dc89      signoff run on AK's layout   n/a      n/a       n/a       n/a      n/a   n/a     n/a        r19_release_1_2
                    with the crossing entries
-                   by mode (running)
+                   by mode; lost with the
+                   machine, no verdict
+AM    27aef85      release 1.2: make signoff    +0.00650 0.0       +0.0123   0        0     121,133 15,617.5   r19_release_1_2
+                   --record from a clean
+                   checkout, 12 threads;
+                   layout equal to AK's in
+                   every recorded figure;
+                   SIGNOFF PASS (28 checks);
+                   outline 53.45%, 51.1%
+AN    2920d5a      order of loading (outline    n/a      n/a       n/a       n/a      n/a   n/a     n/a        r20_order_of_loading
+                   attempt 1): flow to GDS
+                   from a clean checkout, 12
+                   threads; sign-off running
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

@@ -1,0 +1,42 @@
+Outline attempt 1: order of loading, run AN
+===========================================
+
+Release 1.2 orders equal weights inside an input by time stamp: an order bit for each pair of heads, registered in
+phase 0 from the difference of the two 16-bit stamps. At K = 3 that is 48 16-bit subtractors, and synthesis gave
+5,248 more cells than release 1.1 (100,051 against 94,803). The frozen outline, which the locked die-area goal
+fixes, then gives 53.45% starting utilization against the specification's 52% (run AM, own check outline).
+
+Attempt 1 keeps the order bit and its place in the rank compare, but sets it when a head is loaded instead of
+computing it from the stamps: the head loaded first goes ahead, and of a refill and a direct load at one edge the
+refilled head, whose descriptor was queued earlier (8ec5103). The bits sit on the age clock, which already runs
+at every load. A head at the cap then loses its input's nomination only to a head at the cap loaded before it, at
+most K - 1 of them, so the specification's waiting bound falls from 1,377 to 33 slots at priority 15 at K = 3
+(1456825). The reference model follows, five regenerated cases change where ties were decided by stamp, and the
+new case load_order has a head loaded directly go ahead of a refilled head queued before it (2920d5a).
+
+Floorplan check on the synthesized netlists (``make check-floorplan`` on 2_floorplan.odb):
+
+.. code-block:: text
+
+   27aef85  FAIL utilization  53.45% for the present netlist in the frozen core against 52%
+   8ec5103  PASS utilization  52.24% for the present netlist in the frozen core against 52%
+
+=============================== ======================= =======================
+figure                          27aef85 (run AM)        8ec5103 (run AN)
+=============================== ======================= =======================
+synthesized cells               100,051                 95,715
+head stages, area               6,800.8 um2             6,358.6 um2
+starting utilization            53.45%                  52.24%
+=============================== ======================= =======================
+
+The bench with the regenerated cases passes on the new RTL (16 of 16 items, ``make bench``). The same cases fail
+on the RTL of 27aef85, first in fanout_split (``BENCH FAIL: 20 problems in test cases``), so the cases tell the two
+orders apart.
+
+Run AN is ``make -f flow/flow.mk build/flow/final.gds NUM_CORES=12`` from a clean clone of 8ec5103, and then, in the
+same checkout fast-forwarded to 2920d5a, whose stage inputs are the same, ``make signoff NUM_CORES=12
+SIGNOFF_RECORD=--record``. The flow reached GDS with the flow's own final timing at setup +5.36 ps and hold
++12.81 ps. Its sign-off run had passed lock, size, structure, design, bench, equivalence, coverage and LVS when
+this record was written; its verdict is not in this record.
+
+Not checked: the runs at K = 4 to 6 (``make other-k``) were not run on the new RTL and cases.

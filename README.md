@@ -9,28 +9,27 @@ needs to place, clock and feed the block doc/integration.rst.
 
 ![layout](runs/layout.png)
 
-The picture is the routed layout of run AK (the repaired RTL): the SRAM row along the north edge, the port pins along
+The picture is the routed layout of run AM (release 1.2), equal to run AK's: the SRAM row along the north edge, the port pins along
 the south edge, the register port, clocks and scan on the west edge.
 
-**Release 1.2, in sign-off, not signed off.** Three repairs of release 1.1 are in the RTL, the specification,
-the reference model, the constraints and the flow (752475c): a head whose age saturates takes the weight cap and
-equal weights inside an input go to the head queued first, so every head is granted within the specification's
-waiting bound; a bad descriptor is dropped in the cycle after it is taken even while the hold register is full;
-and mode shift times `scan_en` from `clk` with the tester's 3 ns, holding the SE pins of the `clk_reg` chain at 1
-(the tester changes `scan_en` only while `clk_reg` stands). The bench holds a test for each, which fails on
-release 1.1's RTL. Run AK laid the repaired RTL out in the frozen outline (layout picture above) and its sign-off
-run passed 27 checks, setup +6.5 ps and hold +12.3 ps among them, and failed only the crossings check, on two
-crossing entries that mode shift's held SE pins made wrong. The entries are now given by mode (52ffac5), and
-crossings then passes on the same layout in an `--only` run; run AL, the whole sign-off run again on that layout,
-had not finished when this was written. Open beside the partial-load ratio (51.1%): the frozen outline gives the
-larger netlist 53.45% starting utilization against 52% (signoff/pending). Run AK's record is runs/signoff.csv
-(1a9dc89) and its run record runs/r19_release_1_2.rst. The layout's stage inputs are those of 752475c; later
-commits change documents, records, the crossing entries and comments of flow/scan_timing.tcl, which a clean
-`make signoff` would take as a changed input of the global-route stage and rebuild from there.
+**Status: release 1.2, not signed off.** Release 1.2 carries three repairs of release 1.1 in the RTL, the
+specification, the reference model, the constraints and the flow (752475c): a head whose age saturates takes the
+weight cap and equal weights inside an input go to the head queued first, so every head is granted within the
+specification's waiting bound; a bad descriptor is dropped in the cycle after it is taken even while the hold
+register is full; and mode shift times `scan_en` from `clk` with the tester's 3 ns, holding the SE pins of the
+`clk_reg` chain at 1 (the tester changes `scan_en` only while `clk_reg` stands). The bench holds a test for each,
+which fails on release 1.1's RTL. Run AM is `make signoff NUM_CORES=12 SIGNOFF_RECORD=--record` from a clean
+clone of 27aef85 with an empty build folder: every stage to GDS (2 hours 38 minutes), the full sign-off run in both
+modes at every corner (93 minutes), the own checks and the hand-off views. It gave **SIGNOFF PASS** with 28 checks
+passed, setup +6.5 ps at SS and hold +12.3 ps at FF among them, and its layout equals run AK's in every recorded
+figure (runs/signoff.csv, written by run AK at 1a9dc89, unchanged). Two own checks fail: the partial-load power
+ratio (51.1%) and the outline, since the frozen outline gives the repaired RTL's larger netlist 53.45% starting
+utilization against 52% (signoff/pending). Run record runs/r19_release_1_2.rst. Release 1.2 is the checkout of
+27aef85; later commits, from 8ec5103 on, change the order of equal heads for the outline (Open, below).
 
-The status and figures below, where not marked as run AK's, are release 1.1's, on its own RTL.
+Release 1.1, on its own RTL, for comparison.
 
-**Status: release 1.1, not signed off.** Release 1.1 is the commit that carries runs/r18_release_1_1.rst; its
+**Release 1.1, not signed off.** Release 1.1 is the commit that carries runs/r18_release_1_1.rst; its
 stage inputs are those of 5312292 and its record (runs/signoff.csv, record run AH) that of bacc07c, the checkout
 of run AI (later commits change only documents, records and two analysis scripts that no stage or sign-off run
 reads). Run AI is `make signoff NUM_CORES=12` from a clean clone of bacc07c with an empty build folder: every
@@ -75,31 +74,31 @@ the LEF's 1,845 pins, layers and outline match the pin order and the final DEF.
 
 ## Targets and results
 
-Figures from run AI (release 1.1, a clean checkout of bacc07c, 12 threads, runs/r18_release_1_1.rst), with run
-AK's beside them (the repaired RTL, stage inputs of 752475c, runs/r19_release_1_2.rst). Release 1.0's are in
+Figures from run AM (release 1.2, a clean checkout of 27aef85, 12 threads, runs/r19_release_1_2.rst), with run
+AI's beside them (release 1.1, a clean checkout of bacc07c, runs/r18_release_1_1.rst). Release 1.0's are in
 runs/r16_release_1_0.rst.
 
-| target | limit | release 1.1, run AI | repaired RTL, run AK |
+| target | limit | release 1.1, run AI | release 1.2, run AM |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +3.8 ps (met) | +6.5 ps (met) |
 | hold at SS, TT and FF | slack >= 0 | +12.1 ps at FF (met) | +12.3 ps at FF (met) |
-| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | met in both modes at every corner; `scan_en` timed in mode shift |
-| port registers within 5% of the mean arrival | 55.6 ps | 45.0 ps at SS, 37.2 ps at TT, 32.3 ps at FF (met) | met (clocks check passes); figures with run AL |
-| clock slew at TT | 60 ps | 41.6 ps | met (clocks check passes); figure with run AL |
+| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | met in both modes at every corner; `scan_en` in mode shift +5.08 ns setup at SS, +19.5 ps hold at FF |
+| port registers within 5% of the mean arrival | 55.6 ps | 45.0 ps at SS, 37.2 ps at TT, 32.3 ps at FF (met) | 35.9 ps at SS, 27.3 ps at TT, 23.0 ps at FF (met) |
+| clock slew at TT | 60 ps | 41.6 ps | 41.9 ps |
 | throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | 12 cycles |
 | first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | 25 cycles |
 | placed cells | estimate about 50,000; corrected plan about 113,000 to 117,000 at K = 3 | 117,260: 74,316 synthesized logic, 11,593 flops, 344 clock gates, 15,240 hold buffers, 12,139 repair buffers, 3,564 clock-tree cells, 64 scan port buffers; 86,208 logic cells within the sign-off size plan of 100,000 | 121,133 (100,051 synthesized) |
 | SLVT share | at most 25% | 1.25% (own check, final netlist) | 1.59% |
 | scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | 32 chains, longest 374; shift simulation passes |
-| outline | 2.5:1 at 52% starting utilization, frozen | 311.850 x 124.740 um, die_area_um2 goal 38,900.169 um2 passes; 52.00% (59.58% after routing, without fill) | the same frozen outline and die-area goal; 53.45% starting utilization (misses, signoff/pending) |
+| outline | 2.5:1 at 52% starting utilization, frozen | 311.850 x 124.740 um, die_area_um2 goal 38,900.169 um2 passes; 52.00% (59.58% after routing, without fill) | the same frozen outline, die-area goal passes; 53.45% starting utilization (misses, signoff/pending; 52.24% with the order of loading, run AN) |
 | flops behind clock gates | at least 92% | 99.25% | 99.25% |
 | idle and partial-load power | 15% and 40% of full load | 6.7% and 51.2% (partial misses) of 9.18 mW, routed netlist with its parasitics; the four partial-load inputs are accepted at 100.2% of line rate over the window | 6.5% and 51.1% (partial misses) of 9.34 mW |
 | SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | pass |
 | no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | passes |
-| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.32% VSS at 33.97 mW (SRAMs 24.8 mW) | passes (ir check); figure with run AL; 34.13 mW total |
+| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.32% VSS at 33.97 mW (SRAMs 24.8 mW) | 1.20% VDD, 1.33% VSS at 34.13 mW |
 | DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | pass |
-| equivalence, gate-level simulation, crossings | sign-off | pass | pass; crossings 8 of 10, then 12 of 12 with the entries by mode (--only run) |
-| mutants and coverage | sign-off bars | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% | pass, 26 of 30 and 20 of 20 |
+| equivalence, gate-level simulation, crossings | sign-off | pass | pass; crossings 12 of 12 |
+| mutants and coverage | sign-off bars | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% |
 
 The SRAM views are typical only, so the IR drop, the total power and the timing of SRAM paths are estimates. The
 power ratios are of standard-cell power alone. For power and IR analysis sign-off reads copies of the SRAM views
@@ -123,7 +122,7 @@ Closed:
 
 - Specification, interface and design review table (doc/). The covering test or run of each of R-1 to R-17
   passes, R-12 (IR drop) in runs R and S. The size behind R-11 stays open.
-- Reference model (model/) and 15 directed cases (tests/cases, `make cases`).
+- Reference model (model/) and 17 directed cases (tests/cases, `make cases`).
 - RTL at full size, K = 3, frozen; the self-checking bench with 12 runs, coverage (lines 100%, branches 99.5%) and
   mutants, all in CI.
 - Every stage as a scripted step that saves its database: synthesis, floorplan, power grid, scan swap, global
@@ -134,8 +133,11 @@ Closed:
   abstract LEF, a Liberty model a corner, netlist, SPEF, SDC, pin order, bump list, power and IR reports) into
   build/flow/handoff, and fails if any step fails. Runs N, R and S ran it from clean checkouts of the frozen RTL,
   runs R and S without a stop.
-- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S, T, W, X, Z and AI,
-  runs S, X, Z and AI from clean checkouts.
+- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S, T, W, X, Z, AI and
+  AM, runs S, X, Z, AI and AM from clean checkouts.
+- Release 1.2 (runs/r19_release_1_2.rst): run AM from a clean checkout of 27aef85, with the lock and the die-area
+  goal compared and the record rewritten unchanged; the three repairs each have a bench test that fails on release
+  1.1's RTL; `scan_en` is timed in mode shift.
 - Release 1.0 (runs/r16_release_1_0.rst): run Z from a clean checkout of 60fc874, with the lock, the die-area goal
   and the record check against runs/signoff.csv compared, equal to run X in every recorded figure; hand-off views
   compared (Liberty arcs against the routed netlist at each corner, abstract LEF read back against the pin order
@@ -158,8 +160,13 @@ Closed:
 
 Open (signoff/pending):
 
-- Partial-load power ratio: 51.2% against 40% in run AI (release 1.1; 54.1% in release 1.0, runs S, W, X and
-  Z); the idle ratio meets its limit. The four partial-load inputs are taken at line rate over the window, but at
+- Outline: the frozen outline, which the locked die-area goal fixes, gives release 1.2's netlist 53.45% starting
+  utilization against 52%, because the order of equal heads by time stamp added 48 16-bit compares (5,248
+  synthesized cells). Attempt 1 keeps that order by one bit a pair that a load sets (the head loaded first goes
+  first), which gives 52.24% (floorplan check) and a tighter waiting bound. Its layout, run AN, was built to GDS;
+  its sign-off run had not finished when this was written (runs/r20_order_of_loading.rst).
+- Partial-load power ratio: 51.1% against 40% in run AM (release 1.2; 51.2% in release 1.1, 54.1% in release 1.0);
+  the idle ratio meets its limit. The four partial-load inputs are taken at line rate over the window, but at
   fanout 8 they offer 20.8 copies a slot, of which 12.4 are served against 15.4 at full load, so their queues grow
   and the matcher, queue pairs and residue stores work near full load. Three attempts missed before release 1.1:
   two in the RTL (runs/r07_power_study.rst) and one in the clock tree (run V, runs/r12_clock_power_attempt.rst).
