@@ -161,7 +161,7 @@ module mcs_head_stage
                + (12'(region_length[c]) << weight_config.length_shift)
                + (12'(fanout_q[c]) << weight_config.fanout_shift);
     // A head whose age has saturated takes the cap, so it ties with every other head at the cap and the
-    // priority and the time stamps decide, instead of a length or fanout term keeping it below forever.
+    // priority and the order of loading decide, instead of a length or fanout term keeping it below forever.
     assign weight_next[c] = (sum[11:10] != 2'd0 || age_q[c] == 8'hFF) ? 10'h3FF : sum[9:0];
   end
 
@@ -178,26 +178,30 @@ module mcs_head_stage
     weight_q <= weight_next;
   end
 
-  // PHASE 0 ORDER BY TIME STAMP
-  // Bit [a][b], for a above b, is set when head a goes ahead of head b on equal ranks: b was not queued
-  // earlier. The difference of the stamps orders heads queued less than 32,768 slots apart.
+  // ORDER OF LOADING
+  // Bit [a][b], for a above b, is set when head a was loaded before head b, so that it goes ahead on equal
+  // ranks. A refill and a direct load at one edge put the refilled head first, because its descriptor was
+  // queued earlier.
   logic [NUM_CLASSES-1:0][NUM_CLASSES-1:0] first_next;
   logic [NUM_CLASSES-1:0][NUM_CLASSES-1:0] first_q;
+  logic [NUM_CLASSES-1:0]                  head_load;
+
+  assign head_load = refill_en | direct_en;
 
   for (genvar a = 0; a < NUM_CLASSES; a++) begin : g_first
     for (genvar b = 0; b < NUM_CLASSES; b++) begin : g_pair
       if (a > b) begin : g_above
-        logic [15:0] difference;
-
-        assign difference = stamp_q[a] - stamp_q[b];
-        assign first_next[a][b] = difference == 16'd0 || difference[15];
+        assign first_next[a][b] = (head_load[a] && head_load[b]) ? refill_en[a]
+                                : head_load[a]                  ? 1'b0
+                                : head_load[b]                  ? 1'b1
+                                : first_q[a][b];
       end else begin : g_other
         assign first_next[a][b] = 1'b0;
       end
     end
   end
 
-  always_ff @(posedge weight_clk) begin
+  always_ff @(posedge age_clk) begin
     first_q <= first_next;
   end
 
@@ -258,8 +262,8 @@ module mcs_head_stage
   // The re-score registers keep old values while the slice sleeps, so they count only for valid heads.
   assign eligible = valid_q & ((free_of_backpressure & {NUM_CLASSES{nominate_first}}) | second_eligible_q);
 
-  // Equal ranks go to the head queued first, and equal stamps to the larger class. The order bit is the
-  // lowest bit of the compare, so the tree keeps its depth.
+  // Equal ranks go to the head loaded first. The order bit is the lowest bit of the compare, so the tree
+  // keeps its depth.
   for (genvar a = 0; a < NUM_CLASSES; a++) begin : g_rank
     assign rank[a] = {score_q[a], weight_q[a]};
 
