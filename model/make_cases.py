@@ -638,6 +638,40 @@ def capped_order(classes):
     return case
 
 
+# LOAD ORDER
+# CONFIG 0x30 as above. Each tester input queues A and then B on its own output, so that B waits in region 0,
+# and then C of class 1 on its own output and on outputs of other inputs. All three are held until C is at the
+# cap, and then only the own outputs are freed. A goes first, then C, which was loaded before the refilled B
+# although B was queued earlier, and B last, while C waits for its other outputs.
+def load_order(classes):
+    config = 0x30
+    case = Case("load_order", classes, config)
+    testers = range(8)
+    fillers = [o for o in range(16) if o not in testers]
+    slot = START_SLOT
+    case.mask(slot, ALL_OUTPUTS)
+    queued = {}
+    for index in testers:
+        spread = case.random.sample(fillers, min(class_fanouts(classes, 1)) - 1)
+        first = case.arrive(slot, index, 1 << index, 0)
+        refilled = case.arrive(slot + 1, index, 1 << index, 0)
+        loaded = case.arrive(slot + 2, index, 1 << index | bits(spread), 0)
+        queued[index] = (first, loaded, refilled)
+    release = slot + 2 + 256
+    case.mask(release, ALL_OUTPUTS & ~bits(testers))
+    case.mask(release + 3, 0)
+    case.run(release + 3)
+    while not case.model.idle():
+        case.run(case.model.slot)
+    case.finish()
+    for step in range(3):
+        trace = case.traces[release + step]
+        for index, pointers in queued.items():
+            seen = [(g[1], g[2]) for g in trace.grants if g[0] == index]
+            assert seen == [(pointers[step], 1 << index)], f"load_order: slot {trace.slot} input {index}"
+    return case
+
+
 # SPLIT KEYS
 # CONFIG 0x03 weighs eight per slot of age and one per destination. On each output an older and a younger class 0
 # head meet with weights of 257 and 9, or 16m + 17 and 16m + 9, so the older key is larger only in its upper bits
@@ -691,6 +725,7 @@ CASES = (
     aged_contention,
     weight_spread,
     capped_order,
+    load_order,
     split_keys,
 )
 

@@ -29,21 +29,11 @@ def input_priority(index, slot):
     return 15 - rotated if (slot >> 4) & 1 else rotated
 
 
-def queued_first(stamp, other):
-    return 0 < (other - stamp) & 0xFFFF < 0x8000
-
-
-# Nomination order inside an input: the larger rank, then the head queued first, then the larger class.
+# Nomination order inside an input: the larger rank, then the head loaded first.
 def ahead(state, a, b):
     if a[:2] != b[:2]:
         return -1 if a[:2] > b[:2] else 1
-    stamp_a = state.heads[a[2]].stamp
-    stamp_b = state.heads[b[2]].stamp
-    if queued_first(stamp_a, stamp_b):
-        return -1
-    if queued_first(stamp_b, stamp_a):
-        return 1
-    return -1 if a[2] > b[2] else 1
+    return -1 if state.heads[a[2]].load_order < state.heads[b[2]].load_order else 1
 
 
 def fanout_class(classes, fanout):
@@ -71,6 +61,7 @@ class Head:
     class_id: int = 0
     served: int = 0
     valid: bool = False
+    load_order: int = 0     # twice the cycle of the loading edge, plus one for a direct load
 
     def record(self):
         word0 = self.pointer << 16 | self.residue
@@ -306,7 +297,8 @@ class Scheduler:
             if index in released and state.regions[released[index]]:
                 refilled = released[index]
                 entry = state.regions[refilled].popleft()
-                state.heads[refilled] = Head(entry.pointer, entry.destination, entry.stamp, refilled, 0, True)
+                state.heads[refilled] = Head(entry.pointer, entry.destination, entry.stamp, refilled, 0, True,
+                                             2 * (base + window_phase))
                 state.loaded.add(refilled)
                 trace.refills.append((index, refilled))
 
@@ -317,7 +309,8 @@ class Scheduler:
             region = state.regions[class_id]
             if not state.heads[class_id].valid and refilled != class_id:
                 phase = max(held.held_from - base, 9)
-                state.heads[class_id] = Head(held.pointer, held.destination, slot & 0xFFFF, class_id, 0, True)
+                state.heads[class_id] = Head(held.pointer, held.destination, slot & 0xFFFF, class_id, 0, True,
+                                             2 * (base + phase) + 1)
                 state.loaded.add(class_id)
                 state.hold = None
                 state.busy_until = base + phase
@@ -403,12 +396,14 @@ def self_test():
     state.heads[2] = Head(0x702, 0xFF00, 299, 2, 0, True)
     expect("cap weight", model.weight(state.heads[1], 1), 1023)
     expect("length weight", model.weight(state.heads[2], 42), 345)
+    state.heads[1].load_order = 2
+    state.heads[2].load_order = 1
     ranked = sorted([(15, 264, 1), (15, 264, 2)], key=cmp_to_key(lambda a, b: ahead(state, a, b)))
-    expect("equal weights, head queued first", ranked[0][2], 1)
-    state.heads[2].stamp = 45
+    expect("equal weights, head loaded first", ranked[0][2], 2)
+    state.heads[1].load_order = 3
+    state.heads[2].load_order = 4
     ranked = sorted([(15, 264, 1), (15, 264, 2)], key=cmp_to_key(lambda a, b: ahead(state, a, b)))
-    expect("equal weights and stamps, larger class", ranked[0][2], 2)
-    expect("stamps across the wrap", queued_first(0xFFF0, 0x0010), True)
+    expect("equal weights, head loaded first, smaller class", ranked[0][2], 1)
     print("self-test passed")
 
 
