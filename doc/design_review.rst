@@ -153,10 +153,10 @@ status column says what the latest recorded run showed; runs/ has the figures.
        outweighs a full class-2 region at 42 << 3 under CONFIG 0x0c. The age saturates and the weight stops
        growing, so a head can wait for as long as the load lasts.
      - high
-     - A head at age 255 takes the cap of 1023, equal weights inside an input go to the head queued first, and the
+     - A head at age 255 takes the cap of 1023, equal weights inside an input go to the head loaded first, and the
        specification states the waiting bound.
-     - test=arrival+waiting_inputs; test=idle+waiting_classes; case class_ties
-     - open until run AJ
+     - test=arrival+waiting_inputs; test=idle+waiting_classes; cases class_ties, capped_order and load_order
+     - the tests pass on the RTL; release layout run AM (queued-first order), order of loading in run AN
    * - R-19
      - A bad descriptor taken while a good one waits in the hold register for a full region stays in the capture
        register with ``desc_ready`` low until the load window, and its drop is counted late.

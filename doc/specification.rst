@@ -222,9 +222,9 @@ priorities of a slot are a permutation of 0 to 15, so no two inputs tie, and ove
 every other input in exactly half of them.
 
 First-iteration key of a nominee: {4'hF, weight[9:0], P[3:0]} (18 bits). Inside an input the nominee is the
-eligible head with the largest weight. Equal weights go to the head queued first, and equal time stamps to the
-larger fanout class. Stamp a counts as earlier than stamp b when (b - a) mod 65,536 is 1 to 32,767, which orders
-every two heads queued less than 32,768 slots apart. A head is eligible in phase 1 when it is valid and its
+eligible head with the largest weight. Equal weights go to the head loaded first, and of a refill and a direct
+load at one edge to the refilled head, whose descriptor was queued earlier. The order is kept as one bit for each
+pair of heads, set when either head is loaded. A head is eligible in phase 1 when it is valid and its
 residue has a destination that is not backpressured. Its request is residue and not backpressured.
 
 Second-iteration key of a loser's head: {15 - t, weight[9:0], P[3:0]}, where t is the number of destinations of
@@ -238,16 +238,15 @@ bits, so the grant is unique. An input wins in at most one iteration, for its on
 output that granted it.
 
 Waiting bound. A head is at the cap at the latest 255 slots after its descriptor was queued, and from then on it
-loses its input's first nomination only to an eligible head queued earlier. In a slot where its input has
-priority 15, the first-iteration nominee wins every output that it requests. Of the input's other classes, at
-most (K - 1)(D + 1) descriptors were queued earlier, each with at most 16 destinations. So a head at the cap is
-granted at the latest in the (16 (K - 1)(D + 1) + 1)-th slot in which its input has priority 15 and its residue
-has a destination free of backpressure: 1,377 such slots at K = 3, 1,585 at K = 4, 1,665 at K = 5 and 1,761 at
-K = 6. Without backpressure every such nominee is served whole, the count is (K - 1)(D + 1) + 1, and since
-priority 15 comes twice in every 32 slots, a head is granted within 255 + 16 ((K - 1)(D + 1) + 1) + 15 slots of
-being queued: 1,662 slots at K = 3 and 2,046 at K = 6. A head whose input has no descriptor queued earlier is
-granted at the latest in the first slot at the cap in which its input has priority 15 and its residue has a
-destination free of backpressure.
+loses its input's first nomination only to an eligible head at the cap that was loaded before it, of which there
+are at most K - 1. In a slot where its input has priority 15, the first-iteration nominee wins every output that
+it requests, so each of those heads loses a destination in every such slot in which it is nominated. A head at
+the cap is therefore granted at the latest in the (16 (K - 1) + 1)-th slot in which its input has priority 15 and
+its residue has a destination free of backpressure: 33 such slots at K = 3, 49 at K = 4, 65 at K = 5 and 81 at
+K = 6. Without backpressure every such nominee is served whole and the count is K, and since priority 15 comes
+twice in every 32 slots, a head is granted within 255 + 16 K + 15 slots of being queued: 318 slots at K = 3 and
+366 at K = 6. A head with no head of its input at the cap loaded before it is granted at the latest in the first
+slot at the cap in which its input has priority 15 and its residue has a destination free of backpressure.
 
 Grant update in phase 8: served = outputs granting the input in either iteration; residue = residue and not
 served; copies served increases by the ones in served; last = (new residue = 0). A head with last set is released

@@ -443,7 +443,7 @@ def priority_ties(classes):
 # CLASS TIES
 # CONFIG 0x22 gives 4 per slot of age and 4 per destination. For each pair of classes the lower class head is
 # older by d slots and the higher class head has d more destinations, so their weights are equal and the older
-# head is nominated first.
+# head, loaded first, is nominated first.
 def class_ties(classes):
     config = 0x22
     case = Case("class_ties", classes, config)
@@ -602,7 +602,8 @@ def weight_spread(classes):
 # CONFIG 0x30 weighs age and eight per destination, so heads of different classes reach one weight only at age
 # 255. Each tester input queues one head of every class, in rising and then in falling class order, on its own
 # output and on outputs of other inputs, and backpressure holds them until the youngest is 255 slots old. With
-# only the own outputs then freed, every input must serve its heads in the order it queued them.
+# only the own outputs then freed, every input must serve its heads in the order it loaded them, which is the
+# order it queued them.
 def capped_order(classes):
     config = 0x30
     case = Case("capped_order", classes, config)
