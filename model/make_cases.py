@@ -443,7 +443,7 @@ def priority_ties(classes):
 # CLASS TIES
 # CONFIG 0x22 gives 4 per slot of age and 4 per destination. For each pair of classes the lower class head is
 # older by d slots and the higher class head has d more destinations, so their weights are equal and the older
-# head is nominated first.
+# head, loaded first, is nominated first.
 def class_ties(classes):
     config = 0x22
     case = Case("class_ties", classes, config)
@@ -602,7 +602,8 @@ def weight_spread(classes):
 # CONFIG 0x30 weighs age and eight per destination, so heads of different classes reach one weight only at age
 # 255. Each tester input queues one head of every class, in rising and then in falling class order, on its own
 # output and on outputs of other inputs, and backpressure holds them until the youngest is 255 slots old. With
-# only the own outputs then freed, every input must serve its heads in the order it queued them.
+# only the own outputs then freed, every input must serve its heads in the order it loaded them, which is the
+# order it queued them.
 def capped_order(classes):
     config = 0x30
     case = Case("capped_order", classes, config)
@@ -635,6 +636,40 @@ def capped_order(classes):
             for index, pointers in queued.items():
                 seen = [(g[1], g[2]) for g in trace.grants if g[0] == index]
                 assert seen == [(pointers[step], 1 << index)], f"capped_order: slot {trace.slot} input {index}"
+    return case
+
+
+# LOAD ORDER
+# CONFIG 0x30 as above. Each tester input queues A and then B on its own output, so that B waits in region 0,
+# and then C of class 1 on its own output and on outputs of other inputs. All three are held until C is at the
+# cap, and then only the own outputs are freed. A goes first, then C, which was loaded before the refilled B
+# although B was queued earlier, and B last, while C waits for its other outputs.
+def load_order(classes):
+    config = 0x30
+    case = Case("load_order", classes, config)
+    testers = range(8)
+    fillers = [o for o in range(16) if o not in testers]
+    slot = START_SLOT
+    case.mask(slot, ALL_OUTPUTS)
+    queued = {}
+    for index in testers:
+        spread = case.random.sample(fillers, min(class_fanouts(classes, 1)) - 1)
+        first = case.arrive(slot, index, 1 << index, 0)
+        refilled = case.arrive(slot + 1, index, 1 << index, 0)
+        loaded = case.arrive(slot + 2, index, 1 << index | bits(spread), 0)
+        queued[index] = (first, loaded, refilled)
+    release = slot + 2 + 256
+    case.mask(release, ALL_OUTPUTS & ~bits(testers))
+    case.mask(release + 3, 0)
+    case.run(release + 3)
+    while not case.model.idle():
+        case.run(case.model.slot)
+    case.finish()
+    for step in range(3):
+        trace = case.traces[release + step]
+        for index, pointers in queued.items():
+            seen = [(g[1], g[2]) for g in trace.grants if g[0] == index]
+            assert seen == [(pointers[step], 1 << index)], f"load_order: slot {trace.slot} input {index}"
     return case
 
 
@@ -691,6 +726,7 @@ CASES = (
     aged_contention,
     weight_spread,
     capped_order,
+    load_order,
     split_keys,
 )
 
