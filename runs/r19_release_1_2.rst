@@ -135,7 +135,9 @@ checks gave the same lines as on run AK: xcheck, scan structure and shift, clock
 outline (53.45%) and power_ratios (partial 51.1%) fail.
 
 The hand-off views were written (GDS, LEF, a Liberty model a corner, netlist, SPEF, SDC, pin order, power and IR
-reports).
+reports). ``make -f flow/flow.mk handoff-arcs lef-readback`` on them passed (16 arcs at each of slow, typical and
+fast, none beyond 2% or 2 ps; 1,845 pins, outline and obstructions agree), and both checks failed on their broken
+inputs (``handoff-arcs-bad``, ``lef-readback-bad``).
 
 Not checked
 -----------

@@ -39,4 +39,4 @@ SIGNOFF_RECORD=--record``. The flow reached GDS with the flow's own final timing
 +12.81 ps. Its sign-off run had passed lock, size, structure, design, bench, equivalence, coverage and LVS when
 this record was written; its verdict is not in this record.
 
-Not checked: the runs at K = 4 to 6 (``make other-k``) were not run on the new RTL and cases.
+The bench and regenerated cases also pass at K = 4, 5 and 6 (``make other-k`` at 982bb4a).
