@@ -35,8 +35,20 @@ orders apart.
 
 Run AN is ``make -f flow/flow.mk build/flow/final.gds NUM_CORES=12`` from a clean clone of 8ec5103, and then, in the
 same checkout fast-forwarded to 2920d5a, whose stage inputs are the same, ``make signoff NUM_CORES=12
-SIGNOFF_RECORD=--record``. The flow reached GDS with the flow's own final timing at setup +5.36 ps and hold
-+12.81 ps. Its sign-off run had passed lock, size, structure, design, bench, equivalence, coverage and LVS when
-this record was written; its verdict is not in this record.
+SIGNOFF_RECORD=--record``. The flow reached GDS in 2 hours 37 minutes, with the flow's own final timing at setup
++5.36 ps and hold +12.81 ps. The sign-off run passed slack in both modes at every corner (36 items), crossings, IR,
+power, DRC, LVS, equivalence, gate-level simulation, bench, coverage and mutants (26 of 30, the same four
+survivors as run AM), and failed the electrical check on one pin:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 1609 s
+         fail slew/func/SS: 1 pins over; worst g_residue_store[3].u_residue_store/_1597_/B 0.3395 ns (at most 0.32)
+
+The pin's net is a constant 0: synthesis gave one TIELOx1 cell in the register block to ten inputs across the die,
+among them one in each residue store, and no stage of the flow splits a tie cell's fanout, so the wire to the far
+residue store has 0.34 ns of slew at every corner. Run AM's netlist placed the same kind of net within the limit.
+The fix for the next run is ``repair_tie_fanout`` after global placement, which gives each load a tie cell beside
+it; it changes a stage input, so it needs a new layout run, which this record does not include.
 
 The bench and regenerated cases also pass at K = 4, 5 and 6 (``make other-k`` at 982bb4a).

@@ -163,8 +163,10 @@ Open (signoff/pending):
 - Outline: the frozen outline, which the locked die-area goal fixes, gives release 1.2's netlist 53.45% starting
   utilization against 52%, because the order of equal heads by time stamp added 48 16-bit compares (5,248
   synthesized cells). Attempt 1 keeps that order by one bit a pair that a load sets (the head loaded first goes
-  first), which gives 52.24% (floorplan check) and a tighter waiting bound. Its layout, run AN, was built to GDS;
-  its sign-off run had not finished when this was written (runs/r20_order_of_loading.rst).
+  first), which gives 52.24% (floorplan check) and a tighter waiting bound. Its layout, run AN, met setup and hold
+  in sign-off but failed the electrical check on one pin, the far end of a tie cell's net that no flow stage
+  splits (0.34 ns of slew against 0.32 ns); `repair_tie_fanout` after global placement is the fix for the next
+  run (runs/r20_order_of_loading.rst).
 - Partial-load power ratio: 51.1% against 40% in run AM (release 1.2; 51.2% in release 1.1, 54.1% in release 1.0);
   the idle ratio meets its limit. The four partial-load inputs are taken at line rate over the window, but at
   fanout 8 they offer 20.8 copies a slot, of which 12.4 are served against 15.4 at full load, so their queues grow
