@@ -47,7 +47,7 @@ survivors as run AM), and failed the electrical check on one pin:
 
 The pin's net is a constant 0: synthesis gave one TIELOx1 cell in the register block to ten inputs across the die,
 among them one in each residue store, and no stage of the flow splits a tie cell's fanout, so the wire to the far
-residue store has 0.34 ns of slew at every corner. Run AM's netlist placed the same kind of net within the limit.
+residue store has 0.34 ns of slew at every corner. Run AM's netlist has the same net with the same loads, and its placement kept it within the limit.
 The fix for the next run is ``repair_tie_fanout`` after global placement, which gives each load a tie cell beside
 it; it changes a stage input, so it needs a new layout run, which this record does not include.
 
