@@ -38,12 +38,39 @@ same checkout fast-forwarded to 2920d5a, whose stage inputs are the same, ``make
 SIGNOFF_RECORD=--record``. The flow reached GDS in 2 hours 37 minutes, with the flow's own final timing at setup
 +5.36 ps and hold +12.81 ps. The sign-off run passed slack in both modes at every corner (36 items), crossings, IR,
 power, DRC, LVS, equivalence, gate-level simulation, bench, coverage and mutants (26 of 30, the same four
-survivors as run AM), and failed the electrical check on one pin:
+survivors as run AM), clocks, constraints and exceptions, and failed the electrical check on one pin:
 
 .. code-block:: text
 
    FAIL  electrical   7 of 13 items passed, 1609 s
          fail slew/func/SS: 1 pins over; worst g_residue_store[3].u_residue_store/_1597_/B 0.3395 ns (at most 0.32)
+
+Every other check passed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL snowdon_mcs (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS outline: ... utilization 52.24% for the present netlist in the frozen core against 52% (now 59.74% with taps and repair, without fill)
+   FAIL power_ratios: idle 7.0% (limit 15%), partial 52.1% (limit 40%) of full-load standard-cell power 9.28 mW
+
+=============================== ======================= =======================
+figure                          run AM                  run AN
+=============================== ======================= =======================
+setup at SS                     +6.50 ps                +5.36 ps
+hold at FF                      +12.32 ps               +12.81 ps
+placed cells                    121,133                 117,868
+cell area                       15,617.5 um2            15,243.0 um2
+wire length                     810,938 um              794,187 um
+full-load standard cells        9.34 mW                 9.28 mW
+partial-load ratio              51.1%                   52.1%
+idle ratio                      6.5%                    7.0%
+total power (estimate)          34.13 mW                34.06 mW
+SLVT share                      1.59%                   2.00%
+starting utilization            53.45%                  52.24%
+=============================== ======================= =======================
+
+The record written by this run (``--record``) was not committed, since the layout is not signed off; runs/signoff.csv
+stays run AK's, which run AM repeated. The partial-load ratio rises by one point, while full-load power falls.
 
 The pin's net is a constant 0: synthesis gave one TIELOx1 cell in the register block to ten inputs across the die,
 among them one in each residue store, and no stage of the flow splits a tie cell's fanout, so the wire to the far

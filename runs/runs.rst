@@ -151,11 +151,11 @@ AM    27aef85      release 1.2: make signoff    +0.00650 0.0       +0.0123   0  
                    every recorded figure;
                    SIGNOFF PASS (28 checks);
                    outline 53.45%, 51.1%
-AN    2920d5a      order of loading (outline    n/a      n/a       n/a       0        0     n/a     n/a        r20_order_of_loading
+AN    2920d5a      order of loading (outline    +0.00536 0.0       +0.0128   0        0     117,868 15,243.0   r20_order_of_loading
                    attempt 1): flow to GDS
                    from a clean checkout, 12
-                   threads, flow's final
-                   setup +5.36 ps, hold
-                   +12.81 ps; sign-off fails
-                   electrical on one tie net
+                   threads; SIGNOFF FAIL on
+                   electrical only (one tie
+                   net's slew); outline
+                   52.24%, 9.28 mW, 52.1%
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================
