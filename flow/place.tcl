@@ -5,6 +5,13 @@ check_constraints place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# TIE CELLS
+# Each load of a TIELO gets a tie cell of its own beside it, so no constant net runs across the die, where the
+# slew at its far loads grows past the specification's limit. The TIEHI nets each drive one SRAM's pins within a
+# few microns and stay as they are.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+detailed_placement
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
