@@ -87,7 +87,7 @@ An access starts when ``reg_req`` is 1 and the port is idle, and completes at th
 ``reg_ack`` is 1. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must be stable from the start to that edge. A new
 access may start in the cycle after ``reg_ack``. Counted from the first cycle of ``reg_req`` to the cycle of
 ``reg_ack``, register addresses complete in 2 cycles. Core addresses cross the clock domains and, at the rated
-clocks, complete in 6 to 8 cycles, most often 6. A core access starts its crossing only once no CONFIG transfer is
+clocks, complete in 5 to 7 cycles, most often 6. A core access starts its crossing only once no CONFIG transfer is
 pending, so one made just after a CONFIG write can take up to 12 cycles, and one after two CONFIG writes in quick
 succession up to 16. The first core access after a core reset waits for the CONFIG transfer as well and takes up to
 12 cycles.

@@ -237,14 +237,14 @@ An output grants the nominee with the largest key among those that request it. K
 bits, so the grant is unique. An input wins in at most one iteration, for its one nominee, and is served on every
 output that granted it.
 
-Waiting bound. A head is at the cap at the latest 255 slots after its descriptor was queued, and from then on it
+Waiting bound. A head is at the cap at the latest 255 slots after it is loaded, and from then on it
 loses its input's first nomination only to an eligible head at the cap that was loaded before it, of which there
 are at most K - 1. In a slot where its input has priority 15, the first-iteration nominee wins every output that
 it requests, so each of those heads loses a destination in every such slot in which it is nominated. A head at
 the cap is therefore granted at the latest in the (16 (K - 1) + 1)-th slot in which its input has priority 15 and
 its residue has a destination free of backpressure: 33 such slots at K = 3, 49 at K = 4, 65 at K = 5 and 81 at
 K = 6. Without backpressure every such nominee is served whole and the count is K, and since priority 15 comes
-twice in every 32 slots, a head is granted within 255 + 16 K + 15 slots of being queued: 318 slots at K = 3 and
+twice in every 32 slots, a head is granted within 255 + 16 K + 15 slots of being loaded: 318 slots at K = 3 and
 366 at K = 6. A head with no head of its input at the cap loaded before it is granted at the latest in the first
 slot at the cap in which its input has priority 15 and its residue has a destination free of backpressure.
 
