@@ -39,17 +39,47 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 20 -verbose
 
-# Hold misses that repair_timing leaves get one buffer in front of the capturing pin, up to three rounds.
+# Hold misses that repair_timing leaves are mostly paths whose tail the setup paths share, so a buffer at the
+# capturing pin costs setup as much as it gains hold. Each round puts one buffer in front of the pin of each
+# endpoint's worst hold path that has the most setup slack, where the short path branches off, until the endpoint
+# has 12 ps at FF, the margin kept inside the block for the top's flat timing.
 set hold_buffer BUFx2_ASAP7_75t_L
+set hold_target 12.0
+set setup_room 50.0
 set added 0
-for {set round 0} {$round < 3} {incr round} {
-  # The pins are read before the first edit, which frees the path ends.
+for {set round 0} {$round < 10} {incr round} {
+  # Path ends and their pins are read as names first, since a slack query or an edit frees them.
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 2000 -endpoint_path_count 1] {
+    if {[[$end pin] is_top_level_port]} continue
+    set names {}
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port] || [sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+      lappend names [get_full_name $pin]
+    }
+    lappend ends [list [get_full_name [$end pin]] [get_property $end slack] $names]
+  }
   set pins {}
-  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
-    if {![[$end pin] is_top_level_port]} { lappend pins [$end pin] }
+  foreach item $ends {
+    lassign $item end_name hold names
+    set best ""
+    set best_slack -1e9
+    foreach name $names {
+      set slack [get_property [get_pins $name] slack_max]
+      if {$slack > $best_slack} {
+        set best $name
+        set best_slack $slack
+      }
+    }
+    if {$best_slack < $setup_room} {
+      puts [format "hold %s at %.2f ps: no pin on its path with %.0f ps of setup slack" $end_name $hold $setup_room]
+      continue
+    }
+    if {$best ni $pins} { lappend pins $best }
   }
   if {![llength $pins]} break
-  foreach pin $pins {
+  foreach name $pins {
+    set pin [get_pins $name]
     insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
       -buffer_name eco_hold_$added -net_name eco_hold_net_$added
     incr added
