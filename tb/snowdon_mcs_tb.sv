@@ -1536,7 +1536,7 @@ module snowdon_mcs_tb;
   endtask
 
   // Every input but 5 keeps a full region of broadcasts, whose heads all sit at the cap. A fanout-1 head of input 5
-  // reaches the cap 255 slots after it is loaded and must then win output 9 no later than the first slot in which
+  // reaches the cap 255 slots after it is queued and must then win output 9 no later than the first slot in which
   // input 5 has priority 15.
   task automatic test_waiting_inputs();
     int late_input;
@@ -1586,7 +1586,7 @@ module snowdon_mcs_tb;
   endtask
 
   // One input keeps a class of wide heads refilled to its full depth D, so a fanout-2 head of another class of the
-  // same input is nominated only at the cap, 255 slots after it is loaded. At K = 3 the stream goes to outputs 8 to
+  // same input is nominated only at the cap, 255 slots after it is queued. At K = 3 the stream goes to outputs 8 to
   // 15 under CONFIG 0x0C, and its heads weigh about D + (D << 3) + 8 = 386, while the fanout-2 head would stop at
   // 255 + 2 without the cap. At the other K the stream goes to 14 outputs under CONFIG 0x3C, and its heads weigh
   // about D + (D << 3) + (14 << 3), 301 at K = 6, against at most 255 + (2 << 3) = 271 for the fanout-2 head.
