@@ -158,4 +158,10 @@ AN    2920d5a      order of loading (outline    +0.00536 0.0       +0.0128   0  
                    electrical only (one tie
                    net's slew); outline
                    52.24%, 9.28 mW, 52.1%
+AO    140af36      tie cells split: flow to     +0.00438 0.0       -0.00967  0        0     119,496 15,341.6   r21_release_1_3
+                   GDS from a clean checkout,
+                   12 threads; flow's final
+                   hold -9.67 ps at FF on two
+                   matcher flops; not sent to
+                   sign-off
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

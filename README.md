@@ -166,8 +166,11 @@ Open (signoff/pending):
   first), which gives 52.24% (outline check passes) and a tighter waiting bound. Its layout, run AN, passed 27
   sign-off checks (setup +5.4 ps, hold +12.8 ps; 9.28 mW full load, partial ratio 52.1%) and failed the electrical
   check on one pin, the far end of a tie cell's net that no flow stage
-  splits (0.34 ns of slew against 0.32 ns); `repair_tie_fanout` after global placement is the fix for the next
-  run (runs/r20_order_of_loading.rst).
+  split (0.34 ns of slew against 0.32 ns; runs/r20_order_of_loading.rst). The placement stage now gives each TIELO
+  load its own tie cell (140af36). Run AO, a clean flow run at that commit, ended with -9.67 ps of hold at FF on two
+  matcher flops, where the ECO stage had put hold buffers on a tail that the setup paths share; the ECO stage now
+  places them where the short path branches off (900db09), and run AP repeats the flow from that stage and runs the
+  sign-off (runs/r21_release_1_3.rst).
 - Partial-load power ratio: 51.1% against 40% in run AM (release 1.2; 51.2% in release 1.1, 54.1% in release 1.0);
   the idle ratio meets its limit. The four partial-load inputs are taken at line rate over the window, but at
   fanout 8 they offer 20.8 copies a slot, of which 12.4 are served against 15.4 at full load, so their queues grow
