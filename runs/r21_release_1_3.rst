@@ -53,5 +53,73 @@ the most setup slack, which is where the short path leaves the setup paths (900d
 slack) for ``candidate_key_q[101]`` and the matching pins for the other ends, and reached +12.1 ps of hold with 18
 buffers, without moving setup.
 
-Run AP repeats run AO's flow from the ECO stage in the same checkout at 900db09, whose earlier stage inputs are
-unchanged, and then runs the full sign-off.
+Run AP
+------
+
+Run AP is ``make -f flow/flow.mk build/flow/final.gds NUM_CORES=12`` in run AO's checkout, fast-forwarded to
+900db09, which reran the stages from the ECO stage on (1 hour 35 minutes), and then, at 9c7bc26, whose stage inputs
+are the same, ``make signoff NUM_CORES=12 SIGNOFF_RECORD=--record``. The stages up to detailed routing are run AO's.
+
+The ECO stage's rounds inserted 19 buffers and every hold miss found a pin with room:
+
+.. code-block:: text
+
+   19 hold buffers inserted by hand
+   worst setup at SS: 2.12 ps before, 3.08 ps after
+   worst hold at FF: 10.66 ps before, 12.16 ps after
+
+The sign-off run passed slack in both modes at every corner (36 items), crossings, IR, power, DRC, LVS,
+equivalence, gate-level simulation, bench, coverage and mutants, and failed the electrical check on 13 clock pins:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 1638 s
+         fail slew/func/SS: 13 pins over; worst u_matcher/g_candidate_output[0].g_candidate_group[1].u_candidate_gate/u_icg/CLK 0.3728 ns (at most 0.32)
+         fail slew/func/TT: 13 pins over; worst u_matcher/g_candidate_output[0].g_candidate_group[1].u_candidate_gate/u_icg/CLK 0.3669 ns (at most 0.32)
+         fail slew/func/FF: 13 pins over; worst u_matcher/g_candidate_output[0].g_candidate_group[1].u_candidate_gate/u_icg/CLK 0.3782 ns (at most 0.32)
+
+The clocks check, the last of the run, had not ended 107 minutes after the run started, when this record was
+written (it took 90 minutes in run AM).
+
+The own checks on the final database:
+
+.. code-block:: text
+
+   PASS outline: ... utilization 52.24% for the present netlist in the frozen core against 52% (now 60.01% with taps and repair, without fill)
+   FAIL power_ratios: idle 7.1% (limit 15%), partial 52.1% (limit 40%) of full-load standard-cell power 9.21 mW
+   PASS scan_structure: 32 chains, 11633 of 11641 flops chained, longest 374 (limit 500), 8 outside (0 unexpected)
+   PASS scan_shift: 32 chains, 446 shift cycles at 10 ns, 2671 bits compared, 0 mismatches
+   PASS clock_gating: 99.25% of flops behind a clock gate (11554 of 11641), target at least 92%
+   PASS slvt_share: 2.11% SLVT (2520 of 119509 cells) in final.odb, limit 25%
+   PASS xcheck: 0 unknown control output samples in 555 core and 153 register cycles after reset acted, 0 other problems
+
+=============================== ======================= =======================
+figure                          run AN                  run AP
+=============================== ======================= =======================
+setup at SS, flow's final       +5.36 ps                +3.08 ps
+hold at FF, flow's final        +12.81 ps               +12.16 ps
+placed cells, flow's final      117,868                 119,509
+cell area, flow's final         15,243.0 um2            15,342.5 um2
+full-load standard cells        9.28 mW                 9.21 mW
+partial-load ratio              52.1%                   52.1%
+idle ratio                      7.0%                    7.1%
+SLVT share                      2.00%                   2.11%
+starting utilization            52.24%                  52.24%
+electrical check                1 pin over (tie net)    13 pins over (clock gates)
+=============================== ======================= =======================
+
+The tie cells did what they were for: no tie net is among the electrical check's pins. The 13 pins are clock
+gates of the matcher on one net of the tree, driven by the balancing buffer ``delaybuf_81_clk`` (BUFx12) at
+x = 217 um, whose 30 loads spread from x = 142 to 220 um and y = 7 to 43 um. Read on the final netlist with its
+parasitics at TT, the buffer's output has 36 ps of slew and its farthest gate 367 ps, so the wire alone makes it.
+Run AN's tree has no such net. The tree's far-sink step gives a buffer of its own only to registers more than
+40 um from their driver, never to clock gates. The placement estimate already shows it: on run AO's clock-tree
+database the worst clock-gate pin reads 651 ps of slew, and 56 gate pins read more than 150 ps.
+
+One change was tried at the clock-tree stage alone, on run AO's placement: the far-sink step extended to clock
+gates. It added 28 buffers (61 against 33), and the worst gate pin read 399 ps in the same estimate, 27 pins above
+150 ps. The gates of this net still had no buffer of their own; why the step passed them over was not found, so
+the change was not kept. The next run needs the tree's gate nets held to the slew limit before routing.
+
+Run AP's record (``--record``) was not committed, since the layout is not signed off; runs/signoff.csv stays run
+AK's, which run AM repeated.

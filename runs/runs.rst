@@ -164,4 +164,11 @@ AO    140af36      tie cells split: flow to     +0.00438 0.0       -0.00967  0  
                    hold -9.67 ps at FF on two
                    matcher flops; not sent to
                    sign-off
+AP    900db09,     AO's stages to detailed      +0.00308 0.0       +0.0122   0        0     119,509 15,342.5   r21_release_1_3
+      9c7bc26      route, then ECO to GDS and
+                   make signoff --record, 12
+                   threads; SIGNOFF FAIL on
+                   electrical (13 clock-gate
+                   pins' slew); outline
+                   52.24%, 9.21 mW, 52.1%
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

@@ -146,6 +146,7 @@ Closed:
   included), the die-area goal and the record check against record run AH compared; standard-cell power 9.18 mW at
   full load (aim at most 9.79 mW), 4.70 mW at partial load and 0.62 mW idle, each below release 1.0's; hand-off
   checks repeated on its views, each seen to fail on a broken input.
+- CI time: 594 s on the landing of 1cd2175, within the 20-minute aim (see Use).
 - Hold margin inside the block: +12.1 ps at FF in run AI (+9.5 ps in release 1.0), for the top's flat timing.
 - Frozen outline: fixed die and core in the floorplan stage, equal to run X's database; the die-area goal of the
   locked limits passes on run X's database (runs/r15_closure.rst) and in run Z's full sign-off run.
@@ -169,8 +170,11 @@ Open (signoff/pending):
   split (0.34 ns of slew against 0.32 ns; runs/r20_order_of_loading.rst). The placement stage now gives each TIELO
   load its own tie cell (140af36). Run AO, a clean flow run at that commit, ended with -9.67 ps of hold at FF on two
   matcher flops, where the ECO stage had put hold buffers on a tail that the setup paths share; the ECO stage now
-  places them where the short path branches off (900db09), and run AP repeats the flow from that stage and runs the
-  sign-off (runs/r21_release_1_3.rst).
+  places them where the short path branches off (900db09). Run AP, the flow from that stage on and the full
+  sign-off, met setup (+3.1 ps in the flow) and hold (+12.2 ps) and the outline check (52.24%), and failed the
+  electrical check on 13 clock-gate pins of the matcher (0.373 ns of slew against 0.32 ns), all on one net of the
+  clock tree whose 30 loads spread over 80 um: the tree's far-sink step buffers far registers but not far clock
+  gates (runs/r21_release_1_3.rst). The next run needs the tree's gate nets held to the slew limit.
 - Partial-load power ratio: 51.1% against 40% in run AM (release 1.2; 51.2% in release 1.1, 54.1% in release 1.0);
   the idle ratio meets its limit. The four partial-load inputs are taken at line rate over the window, but at
   fanout 8 they offer 20.8 copies a slot, of which 12.4 are served against 15.4 at full load, so their queues grow
@@ -178,8 +182,6 @@ Open (signoff/pending):
   two in the RTL (runs/r07_power_study.rst) and one in the clock tree (run V, runs/r12_clock_power_attempt.rst).
   Release 1.1's recovery took the ratio from 54.1% to 51.2%; even a clock tree with no power above the unit gates
   would leave 42 to 43% (run R). Meeting 40% needs an architecture change, which no report has yet asked for.
-- CI time: 1,409 s at 309808d (1,955 s at 566c37b) against the 20-minute aim; the flow through global placement
-  alone takes about 24 minutes on this machine kind (see Use). Not a sign-off target, so it has no pending row.
 
 Known limit without a row: mode shift times `scan_en` from `clk` only. The 66 SE pins of the `clk_reg` chain are
 held at 1 there, because from `clk` they would take the crossing bound of one core period, which the tester's
@@ -203,12 +205,8 @@ the review draws survive, each changing logic whose value no port shows (runs/fu
 The test command, as CI runs it, is `bash .ci/run`, which calls `make ci`. It runs the bench with mutants and
 coverage, the flow through global placement, the early sign-off check on the placed database and the floorplan
 check, and ends with a line `N passed, N failed`. The function checks run beside the flow steps, and the early
-sign-off check beside the scan stitching and floorplan checks. The whole run took 15 minutes on 8 threads at
-0afa5b2 on a faster machine. On the present machine kind CI took 1,409 s at 309808d and 1,955 s at 566c37b, over its 20-minute aim, and
-`bash .ci/run` with the present CI script, in a clean clone of 566c37b with an empty HOME, took 1,576 s while a full flow run shared the machine: the
-flow through global placement 1,435 s (synthesis 9 minutes, two thirds of it in ABC; floorplan, grid and scan
-swap 4; the timing-driven global placement 11), and the function checks with mutants and coverage 431 s beside
-it. The flow step alone is over the aim on this machine kind, so CI time stays open.
+sign-off check beside the scan stitching and floorplan checks. CI passed in 594 s on the landing of 1cd2175,
+within its 20-minute aim; on the slower machines before it took 1,409 s at 309808d and 1,955 s at 566c37b.
 
 | command | does |
 |---|---|
