@@ -118,8 +118,12 @@ database the worst clock-gate pin reads 651 ps of slew, and 56 gate pins read mo
 
 One change was tried at the clock-tree stage alone, on run AO's placement: the far-sink step extended to clock
 gates. It added 28 buffers (61 against 33), and the worst gate pin read 399 ps in the same estimate, 27 pins above
-150 ps. The gates of this net still had no buffer of their own; why the step passed them over was not found, so
-the change was not kept. The next run needs the tree's gate nets held to the slew limit before routing.
+150 ps. The gates of this net still had no buffer of their own, so the change was not kept. Read from the clock-tree
+script, the likely reason is the order of its steps: when the far-sink step runs, these gates still sit behind
+short delay chains whose top buffers are the balancing buffer's loads, and neither step looks at a chain top; the
+later step that moves chains below the gates then puts each gate's clock pin on the balancing buffer's net, with
+its 75 um of wire. This was not confirmed by a run. The next run needs every clock sink more than 40 um from its
+driver buffered after the last step that moves clock pins.
 
 Run AP's record (``--record``) was not committed, since the layout is not signed off; runs/signoff.csv stays run
 AK's, which run AM repeated.
