@@ -69,7 +69,7 @@ The ECO stage's rounds inserted 19 buffers and every hold miss found a pin with 
    worst hold at FF: 10.66 ps before, 12.16 ps after
 
 The sign-off run passed slack in both modes at every corner (36 items), crossings, IR, power, DRC, LVS,
-equivalence, gate-level simulation, bench, coverage and mutants, and failed the electrical check on 13 clock pins:
+equivalence, gate-level simulation, bench, coverage and mutants, and failed the electrical check on 13 clock pins and, below, the port skew:
 
 .. code-block:: text
 
@@ -78,8 +78,21 @@ equivalence, gate-level simulation, bench, coverage and mutants, and failed the 
          fail slew/func/TT: 13 pins over; worst u_matcher/g_candidate_output[0].g_candidate_group[1].u_candidate_gate/u_icg/CLK 0.3669 ns (at most 0.32)
          fail slew/func/FF: 13 pins over; worst u_matcher/g_candidate_output[0].g_candidate_group[1].u_candidate_gate/u_icg/CLK 0.3782 ns (at most 0.32)
 
-The clocks check, the last of the run, had not ended 107 minutes after the run started, when this record was
-written (it took 90 minutes in run AM).
+The clocks check, the last of the run (115 minutes), failed the port skew at every corner:
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed, 6875 s
+         fail port_skew/func/SS/clk: 0.062452 ns (at most 0.05555), g_residue_store[2].u_residue_store/g_port[0].port_pointer[8]$_SDFFE_PP0P_/CLK at 0.7425, mean 0.68; 34 of 1765 port registers over
+         fail port_skew/func/TT/clk: 0.065005 ns (at most 0.05555), ...; 34 of 1765 port registers over
+         fail port_skew/func/FF/clk: 0.066992 ns (at most 0.05555), ...; 34 of 1765 port registers over
+   SIGNOFF FAIL snowdon_mcs (not signed off): 26 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off figures: setup +3.08 ps at SS and hold +12.16 ps at FF, IR drop 1.32%, total power 34.01 mW (an
+estimate, on the SRAMs' typical-only views), mean clk arrival 680 ps at SS. The 34 late port registers were not
+read one by one; the worst is a grant pointer register of residue store 2, 62 ps after the mean. The tree's
+port-register step, which holds them within the limit in runs AK and AN, did not here, and its log was not read
+for the cause.
 
 The own checks on the final database:
 
@@ -106,6 +119,7 @@ idle ratio                      7.0%                    7.1%
 SLVT share                      2.00%                   2.11%
 starting utilization            52.24%                  52.24%
 electrical check                1 pin over (tie net)    13 pins over (clock gates)
+port skew at SS                 within 55.6 ps          62.5 ps, 34 registers over
 =============================== ======================= =======================
 
 The tie cells did what they were for: no tie net is among the electrical check's pins. The 13 pins are clock

@@ -169,6 +169,8 @@ AP    900db09,     AO's stages to detailed      +0.00308 0.0       +0.0122   0  
                    make signoff --record, 12
                    threads; SIGNOFF FAIL on
                    electrical (13 clock-gate
-                   pins' slew); outline
-                   52.24%, 9.21 mW, 52.1%
+                   pins' slew) and clocks
+                   (port skew 62.5 ps);
+                   outline 52.24%, 9.21 mW,
+                   52.1%
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

@@ -173,8 +173,10 @@ Open (signoff/pending):
   places them where the short path branches off (900db09). Run AP, the flow from that stage on and the full
   sign-off, met setup (+3.1 ps in the flow) and hold (+12.2 ps) and the outline check (52.24%), and failed the
   electrical check on 13 clock-gate pins of the matcher (0.373 ns of slew against 0.32 ns), all on one net of the
-  clock tree whose 30 loads spread over 80 um: the tree's far-sink step buffers far registers but not far clock
-  gates (runs/r21_release_1_3.rst). The next run needs the tree's gate nets held to the slew limit.
+  clock tree whose 30 loads spread over 80 um, which the tree's far-sink step, made for registers, leaves as it
+  is, and the port skew (62.5 ps at SS against 55.6 ps, 34 of 1,765 port registers over; runs/r21_release_1_3.rst).
+  The next run needs every clock sink far from its driver buffered after the tree's last step that moves clock
+  pins, and the port registers back within the skew limit.
 - Partial-load power ratio: 51.1% against 40% in run AM (release 1.2; 51.2% in release 1.1, 54.1% in release 1.0);
   the idle ratio meets its limit. The four partial-load inputs are taken at line rate over the window, but at
   fanout 8 they offer 20.8 copies a slot, of which 12.4 are served against 15.4 at full load, so their queues grow
