@@ -25,7 +25,8 @@ passed, setup +6.5 ps at SS and hold +12.3 ps at FF among them, and its layout e
 figure (runs/signoff.csv, written by run AK at 1a9dc89, unchanged). Two own checks fail: the partial-load power
 ratio (51.1%) and the outline, since the frozen outline gives the repaired RTL's larger netlist 53.45% starting
 utilization against 52% (signoff/pending). Run record runs/r19_release_1_2.rst. Release 1.2 is the checkout of
-27aef85; later commits, from 8ec5103 on, change the order of equal heads for the outline (Open, below).
+27aef85; later commits, from 8ec5103 on, change the order of equal heads for the outline, and the placement and
+ECO stages for its layout runs (Open, below).
 
 Release 1.1, on its own RTL, for comparison.
 
