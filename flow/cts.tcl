@@ -348,57 +348,80 @@ estimate_parasitics -placement
 # FAR SINKS
 # A few leaf clusters reach registers placed 100 um from their buffer, whose clock pins then see slews of 120 ps.
 # Sinks more than 40 um from their driver are grouped with those within 20 um of the group's first sink, and each
-# group gets a BUFx12 of its own at its centre.
+# group gets a BUFx12 of its own at its centre. This first pass takes registers only; the pass after the last step
+# that moves clock pins (below the gates) takes every sink: registers, clock gates and the tops of delay chains.
+# The SRAM clock buffers keep the taps chosen for them by arrival.
 set dbu [$block getDbUnitsPerMicron]
 set far_limit [expr {40 * $dbu}]
 set group_limit [expr {20 * $dbu}]
 set far_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [driver_inst $net]
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-  lassign [$driver getLocation] driver_x driver_y
-  set groups {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || ![is_register [$iterm getInst]]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} continue
-    set placed 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index] first_x first_y members
-      if {abs($x - $first_x) + abs($y - $first_y) <= $group_limit} {
-        lset groups $index [list $first_x $first_y [concat $members [list $iterm]]]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} { lappend groups [list $x $y [list $iterm]] }
-  }
 
-  foreach group $groups {
-    set members [lindex $group 2]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $members {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_far_$far_buffers]
-    set far_net [odb::dbNet_create $block clock_far_net_$far_buffers]
-    $far_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $far_net
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $far_net
-    }
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    incr far_buffers
+proc is_far_sink {iterm registers_only} {
+  if {[$iterm isOutputSignal]} { return 0 }
+  set inst [$iterm getInst]
+  if {[is_register $inst]} { return 1 }
+  if {$registers_only || [[$inst getMaster] isBlock] || [regexp {^(sram_clock|clock_far)_} [$inst getName]]} {
+    return 0
   }
+  return 1
 }
-puts "$far_buffers buffers for far clock sinks"
+
+# A far-sink buffer's own input is left as it is, so that its net is not buffered again.
+proc buffer_far_sinks {registers_only} {
+  global block far_limit group_limit far_buffers
+  set before $far_buffers
+  set kinds [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_inst $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {![is_far_sink $iterm $registers_only]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} continue
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] first_x first_y members
+        if {abs($x - $first_x) + abs($y - $first_y) <= $group_limit} {
+          lset groups $index [list $first_x $first_y [concat $members [list $iterm]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} { lappend groups [list $x $y [list $iterm]] }
+    }
+
+    foreach group $groups {
+      set members [lindex $group 2]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_far_$far_buffers]
+      set far_net [odb::dbNet_create $block clock_far_net_$far_buffers]
+      $far_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $far_net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $far_net
+        set inst [$iterm getInst]
+        dict incr kinds [expr {[is_register $inst] ? "register" : [string match ICG* [[$inst getMaster] getName]] ?
+          "clock gate" : "buffer"}]
+      }
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      incr far_buffers
+    }
+  }
+  return [format "%d (sinks: %s)" [expr {$far_buffers - $before}] $kinds]
+}
+puts "far-sink buffers, registers: [buffer_far_sinks 1]"
 
 # PORT REGISTERS
 # Among the last of the tree's own steps, because the SRAM taps, the far-sink buffers and the delay elements move
@@ -517,6 +540,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 refresh_parasitics
 
+set port_gate_reach inf
 source flow/port_clocks.tcl
 
 # DELAY BELOW THE GATES
@@ -587,6 +611,11 @@ foreach gate [$block getInsts] {
 }
 puts "[llength $moved_gates] gates with $moved_elements delay elements moved below them"
 
+# A moved gate's clock pin now hangs on the chain top's source net, which can reach far past the gate (run AP: 13
+# matcher gates at 0.37 ns of slew, 80 um from a balancing buffer). Every sink far from its driver gets a buffer
+# now, before the moved branches are corrected, so that the correction also takes back the buffer's delay there.
+puts "far-sink buffers below the gates: [buffer_far_sinks 0]"
+
 # The gate now drives one element and the foot drives the branch, so the branch's registers move by a few ps. A
 # branch more than half an element off its old mean gains or loses elements next to the gate.
 refresh_parasitics
@@ -625,6 +654,19 @@ puts "$corrected moved branches corrected"
 refresh_parasitics
 lassign [port_offsets $registers] mean offsets
 report_port_offsets "with the delay elements" $offsets
+
+# PORT REGISTERS AGAIN
+# Gates moved onto a source net load it and move its other sinks by up to 24 ps (run AO: port registers from +29 to
+# +53 ps at SS here, and 62.5 ps at sign-off against 55.6 ps), and the far-sink buffers add their own delay. The
+# port registers are balanced again as the last step. A late gate now moves up only to a driver within port_reach;
+# behind a far-sink buffer, the buffer moves up instead, so that the step leaves no new far sink. Any sink that it
+# still leaves far from its driver gets its buffer.
+set port_gate_reach $port_reach
+source flow/port_clocks.tcl
+puts "far-sink buffers after the port registers: [buffer_far_sinks 0]"
+refresh_parasitics
+lassign [port_offsets $registers] mean offsets
+report_port_offsets "final" $offsets
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE

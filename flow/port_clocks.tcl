@@ -173,7 +173,8 @@ puts [format "clk registers: mean late arrival at SS %.1f ps" $mean]
 report_port_offsets before $offsets
 
 set block [ord::get_db_block]
-set delay_buffers 0
+# The tree script sources this file twice; the counters and names run on.
+if {![info exists delay_buffers]} { set delay_buffers 0 }
 set raised 0
 for {set pass 0} {$pass < 4} {incr pass} {
   # Offsets of the port registers below each gate, nested gates included.
@@ -213,10 +214,22 @@ for {set pass 0} {$pass < 4} {incr pass} {
         $count]
       lappend changed $name
     } elseif {$earliest > $port_bound} {
-      set upper [move_up [$gate findITerm CLK]]
-      if {$upper eq ""} continue
-      puts [format "%s: port registers below from %+.1f to %+.1f ps, clock pin moved up to %s" $name $earliest \
-        $latest [$upper getName]]
+      # The tree script gives the reach (in um) of a gate's move: unbounded before its last far-sink pass, and
+      # port_reach after it, where a gate behind a far-sink buffer moves that buffer up instead.
+      set clock_pin [$gate findITerm CLK]
+      set upper [move_up $clock_pin $port_gate_reach]
+      set moved "clock pin"
+      if {$upper eq ""} {
+        set driver [driver_of [$clock_pin getNet]]
+        if {$port_gate_reach == inf || $driver eq "" || ![string match clock_far_* [$driver getName]] ||
+            [$driver getName] in $changed} continue
+        set upper [move_up [$driver findITerm A]]
+        if {$upper eq ""} continue
+        set moved "far-sink buffer [$driver getName]"
+        lappend changed [$driver getName]
+      }
+      puts [format "%s: port registers below from %+.1f to %+.1f ps, %s moved up to %s" $name $earliest \
+        $latest $moved [$upper getName]]
       incr raised
       lappend changed $name
     }
