@@ -176,8 +176,11 @@ Open (signoff/pending):
   electrical check on 13 clock-gate pins of the matcher (0.373 ns of slew against 0.32 ns), all on one net of the
   clock tree whose 30 loads spread over 80 um, which the tree's far-sink step, made for registers, leaves as it
   is, and the port skew (62.5 ps at SS against 55.6 ps, 34 of 1,765 port registers over; runs/r21_release_1_3.rst).
-  The next run needs every clock sink far from its driver buffered after the tree's last step that moves clock
-  pins, and the port registers back within the skew limit.
+  The clock-tree stage now gives every clock sink more than 40 um from its driver a buffer after its last step
+  that moves clock pins, and balances the port registers again as its last step (d1bca1a; on run AO's placement,
+  worst clock-pin slew 293 ps against 702 ps in the placement estimate, port registers within -28.1 and +28.8 ps
+  of the mean at SS). Run AQ, the flow from the clock-tree stage on at d1bca1a with the full sign-off, is the
+  layout that is to close this row; until its record lands, the row stays open.
 - Partial-load power ratio: 51.1% against 40% in run AM (release 1.2; 51.2% in release 1.1, 54.1% in release 1.0);
   the idle ratio meets its limit. The four partial-load inputs are taken at line rate over the window, but at
   fanout 8 they offer 20.8 copies a slot, of which 12.4 are served against 15.4 at full load, so their queues grow
