@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by reviewers with no part in the plan, each
 working concrete cases through it. A second reading of the plan and the requirements added R-14 to R-17. R-18 to
-R-20 are faults of release 1.1, repaired in release 1.2. Each row
+R-20 are faults of release 1.1, repaired in release 1.2 and laid out in release 1.3. Each row
 gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers
 it. Bench runs are named by their plusargs (``test=NAME``) and model cases by their file in tests/cases. The
 status column says what the latest recorded run showed; runs/ has the figures.
@@ -156,14 +156,14 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - A head at age 255 takes the cap of 1023, equal weights inside an input go to the head loaded first, and the
        specification states the waiting bound.
      - test=arrival+waiting_inputs; test=idle+waiting_classes; cases class_ties, capped_order and load_order
-     - the tests pass on the RTL; release layout run AM (queued-first order), order of loading in run AN
+     - the tests pass on the RTL; release 1.3 layout run AQ (order of loading), SIGNOFF PASS
    * - R-19
      - A bad descriptor taken while a good one waits in the hold register for a full region stays in the capture
        register with ``desc_ready`` low until the load window, and its drop is counted late.
      - medium
      - A drop leaves the capture register in the next cycle, and only a move waits for the hold register.
      - test=errors+drop_while_held
-     - passes (run AM)
+     - passes (run AQ)
    * - R-20
      - Mode shift holds ``scan_en`` by case analysis, so no sign-off mode times it into the 11,500 SE pins, while
        the flow relaxes it on a reason that no check stood behind.
@@ -172,4 +172,4 @@ status column says what the latest recorded run showed; runs/ has the figures.
        66 flops, and the flow's bound of six core cycles lies inside it. The tester changes ``scan_en`` only while
        ``clk_reg`` stands, so chain 31's SE pins are held at 1 in that mode.
      - sign-off timing in mode shift; CI step scan_enable on the stitched database
-     - passes (run AM: +5.08 ns setup at SS, +19.5 ps hold at FF)
+     - passes (run AQ: +5.11 ns setup at SS; the mode's worst hold +14.1 ps at FF)

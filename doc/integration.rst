@@ -4,17 +4,17 @@ Snowdon-MCS integration notes
 ``snowdon_mcs`` is hardened as one flat block with its own clock trees and its own power grid up to M9. The top
 places it with its long south edge against the buffer manager and feeds it from bumps directly above it. These
 notes give what the top needs beyond the port behaviour of the interface note. The views are those of release
-1.1, from run AI (runs/r18_release_1_1.rst): ``make signoff`` from a clean checkout of bacc07c on 12 threads, whose
-sign-off run passed with the locked limits and record run AH's figures compared. Release 1.1 has release 1.0's
-RTL, outline, pins and constraints; its clock tree, hold buffers and threshold voltages differ, and with them
-the power, the hold margin, the clock arrivals and the Liberty arcs given here. The block is not signed off,
-because the project's own partial-load power check fails (README).
+1.3, from run AQ (runs/r22_release_1_3.rst): ``make signoff`` on 12 threads at d1bca1a, whose sign-off run passed
+with the locked limits compared and wrote the record. Release 1.3 has release 1.0's outline and pins; its RTL,
+constraints, clock tree, hold buffers and threshold voltages differ from release 1.1's, and with them the power,
+the hold margin, the clock arrivals and the Liberty arcs given here. The block is not signed off, because the
+project's own partial-load power check fails (README).
 
 The release record sets each corner's Liberty model beside the routed netlist with its parasitics: the input checks
-agree to 0.01 ps, and the clock-to-output arcs of the model are 0.4 to 1.9 ps faster than the netlist's (under 1%),
-reg_ack the most, because the model holds each port wire as a lumped capacitance and leaves out part of its RC
+agree to 0.01 ps, and the clock-to-output arcs of the model are 0.8 to 1.8 ps faster than the netlist's (under 1%;
+run AQ), reg_ack the most, because the model holds each port wire as a lumped capacitance and leaves out part of its RC
 delay, which grows with the wire's resistance (about 1 kohm on reg_ack). Allow that much at the top: setup at the
-block's outputs may be up to 1.9 ps worse, and hold that much better, than the model gives. ``make -f flow/flow.mk
+block's outputs may be up to 1.8 ps worse, and hold that much better, than the model gives. ``make -f flow/flow.mk
 handoff-arcs lef-readback`` repeats that comparison and the read-back of the abstract on any finished build.
 
 Hand-off views
@@ -43,7 +43,7 @@ The outline is frozen at 311.850 x 124.740 um, with the core from (3.186, 2.160)
 floorplan stage places it from these fixed figures, so a later run of the flow keeps it.
 
 Each model is written in an OpenROAD session with only its own corner loaded, so the fast model carries fast
-delays (``grant_valid[0]`` clock-to-output in run AI at a 5.65 fF load: 816, 594 and 468 ps at SS, TT and FF). The
+delays (``grant_valid[0]`` clock-to-output in run AQ at a 6.58 fF load: 895, 643 and 500 ps at SS, TT and FF). The
 models are written from the functional constraints without ``set_driving_cell``, because the top's own driver
 would otherwise be counted twice.
 
@@ -56,13 +56,13 @@ delay in their arcs, so the top balances its tree to the block's clock pins.
 ============ ======== ======== ========
 clock        SS       TT       FF
 ============ ======== ======== ========
-clk          621 ps   453 ps   360 ps
-clk_reg      153 ps   110 ps    86 ps
+clk          708 ps   515 ps   407 ps
+clk_reg      150 ps   107 ps    84 ps
 ============ ======== ======== ========
 
-The table gives the mean arrival at the block's registers in run AI, as sign-off's reference registers give it
-(release 1.0: clk 620, 455 and 364 ps). Port budgets count from that mean, and every port register lies within 45.0
-ps of it at SS, 37.2 ps at TT and 32.3 ps at FF (the specification's limit is 55.6 ps). The timing of the SRAM paths
+The table gives the mean arrival at the block's registers in run AQ, as sign-off's reference registers give it
+(release 1.1: clk 621, 453 and 360 ps). Port budgets count from that mean, and every port register lies within 44.6
+ps of it at SS, 26.3 ps at TT and 24.6 ps at FF (the specification's limit is 55.6 ps). The timing of the SRAM paths
 rests on the kit's typical-only SRAM views with a 10% derate, so it is an estimate.
 
 Pins and layers
@@ -83,16 +83,16 @@ reports/bumps.txt). Each bump's 20 um pad feeds the mesh where its net's M9 stra
 and sign-off uses exactly those crossings as its sources.
 
 ============================== ===================================================================
-item                           run AI, typical corner, workload activity
+item                           run AQ, typical corner, workload activity
 ============================== ===================================================================
-total power                    33.97 mW (estimate; release 1.0: 35.7 mW)
+total power                    34.35 mW (estimate; release 1.1: 33.97 mW)
 SRAMs                          24.8 mW, from the specification's 2.5 mW and 1.2 mW an SRAM (estimate)
-standard cells                 9.18 mW at full load, 4.70 mW at partial load, 0.62 mW idle (release
-                               1.0: 10.88, 5.88 and 1.03 mW)
-static IR drop                 1.20% on VDD, 1.32% on VSS (estimate; release 1.0: 1.20% and 1.33%)
+standard cells                 9.53 mW at full load, 53.3% of it at partial load and 7.3% idle
+                               (release 1.1: 9.18 mW, 51.2% and 6.7%)
+static IR drop                 1.20% on VDD, 1.33% on VSS (estimate; release 1.1: 1.20% and 1.32%)
 ============================== ===================================================================
 
-Scaled to 1.25 times full-load power, the block's own drop is about 1.65% (run AI), against the specification's 3%.
+Scaled to 1.25 times full-load power, the block's own drop is about 1.66% (run AQ), against the specification's 3%.
 Drops of the levels add, so the bumps, the package and anything between them and the block's pads have at most the
 remaining 1.3% at that power.
 
@@ -103,10 +103,11 @@ Test
 the scan ports are timed with 30% of the period each way for the tester. ``test_mode`` is held at 1 for the whole
 test session. ``scan_en`` is timed from ``clk`` in the same way, so it must reach the block's pin within 3 ns of a
 ``clk`` edge, and it may change only while ``clk_reg`` stands, since sign-off holds the SE pins of the ``clk_reg``
-chain at 1. With that 3 ns, run AM's worst SE pin has +5.08 ns of setup slack at SS and +19.5 ps of hold slack at
-FF in mode ``shift``, so ``scan_en`` settles at every SE pin of the ``clk`` chains within about 4.9 ns of the
-``clk`` edge at which it leaves the tester. The Liberty models are written in mode ``func`` and carry no scan timing. The 32 chains hold 31 chains of ``clk``
-flops (at most 374 flops each in run AM) and one of the 66 ``clk_reg`` flops. Each SDFHx1 passes its bit inverted,
+chain at 1. With that 3 ns, run AQ's worst setup path captured by ``clk`` in mode ``shift`` starts at ``scan_en``,
+with +5.11 ns of slack at SS (run AM: +5.08 ns), so ``scan_en`` settles at the SE pins of the ``clk`` chains
+within about 4.9 ns of the ``clk`` edge at which it leaves the tester; hold in that mode has at least +14.1 ps at
+FF, the mode's worst over all endpoints. The Liberty models are written in mode ``func`` and carry no scan timing. The 32 chains hold 31 chains of ``clk``
+flops (at most 374 flops each in run AQ) and one of the 66 ``clk_reg`` flops. Each SDFHx1 passes its bit inverted,
 so a bit leaves a chain inverted when the chain has an odd number of inversions: in run W only chain 30
 (build/checks/scan/chains.txt lists every chain). The four synchronizer first stages and the four reset
 synchronizer flops are not scanned.
@@ -114,9 +115,9 @@ synchronizer flops are not scanned.
 Known limits
 ------------
 
-- The partial-load power ratio is 51.2% against the specification's 40% (release 1.0: 54.1%), and the
+- The partial-load power ratio is 53.3% against the specification's 40% (release 1.1: 51.2%), and the
   placed-cell count is more than twice the planned figure (README).
-- The worst hold slack inside the block is +12.1 ps at FF (run AI; release 1.0: +9.5 ps). The Liberty models hold no
+- The worst hold slack inside the block is +14.1 ps at FF (run AQ; release 1.1: +12.1 ps). The Liberty models hold no
   internal paths, and a different clock slew or parasitics at the ``clk`` pin move these paths, so the top must
   check them in a flat run with the block's netlist and SPEF. The margin is kept for that run, which can read hold
   inside a block a few ps worse than the block's own sign-off.

@@ -173,4 +173,11 @@ AP    900db09,     AO's stages to detailed      +0.00308 0.0       +0.0122   0  
                    (port skew 62.5 ps);
                    outline 52.24%, 9.21 mW,
                    52.1%
+AQ    d1bca1a      release 1.3: AO's stages to  +0.00261 0.0       +0.0141   0        0     118,325 15,263.6   r22_release_1_3
+                   placement, then clock tree
+                   to GDS and make signoff
+                   --record, 12 threads;
+                   SIGNOFF PASS (28 checks);
+                   outline 52.24%, 9.53 mW,
+                   53.3%
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

@@ -9,24 +9,35 @@ needs to place, clock and feed the block doc/integration.rst.
 
 ![layout](runs/layout.png)
 
-The picture is the routed layout of run AM (release 1.2), equal to run AK's: the SRAM row along the north edge, the port pins along
+The picture is the routed layout of run AQ (release 1.3): the SRAM row along the north edge, the port pins along
 the south edge, the register port, clocks and scan on the west edge.
 
-**Status: release 1.2, not signed off.** Release 1.2 carries three repairs of release 1.1 in the RTL, the
-specification, the reference model, the constraints and the flow (752475c): a head whose age saturates takes the
-weight cap and equal weights inside an input go to the head queued first, so every head is granted within the
+**Status: release 1.3, not signed off.** Release 1.3 carries three repairs of release 1.1 in the RTL, the
+specification, the reference model, the constraints and the flow: a head whose age saturates takes the weight cap
+and equal weights inside an input go to the head loaded first, so every head is granted within the
 specification's waiting bound; a bad descriptor is dropped in the cycle after it is taken even while the hold
 register is full; and mode shift times `scan_en` from `clk` with the tester's 3 ns, holding the SE pins of the
 `clk_reg` chain at 1 (the tester changes `scan_en` only while `clk_reg` stands). The bench holds a test for each,
-which fails on release 1.1's RTL. Run AM is `make signoff NUM_CORES=12 SIGNOFF_RECORD=--record` from a clean
-clone of 27aef85 with an empty build folder: every stage to GDS (2 hours 38 minutes), the full sign-off run in both
-modes at every corner (93 minutes), the own checks and the hand-off views. It gave **SIGNOFF PASS** with 28 checks
-passed, setup +6.5 ps at SS and hold +12.3 ps at FF among them, and its layout equals run AK's in every recorded
-figure (runs/signoff.csv, written by run AK at 1a9dc89, unchanged). Two own checks fail: the partial-load power
-ratio (51.1%) and the outline, since the frozen outline gives the repaired RTL's larger netlist 53.45% starting
-utilization against 52% (signoff/pending). Run record runs/r19_release_1_2.rst. Release 1.2 is the checkout of
-27aef85; later commits, from 8ec5103 on, change the order of equal heads for the outline, and the placement and
-ECO stages for its layout runs (Open, below).
+which fails on release 1.1's RTL. Release 1.3 is the checkout of d1bca1a. Its layout, run AQ, is `make signoff
+NUM_CORES=12 SIGNOFF_RECORD=--record` in the checkout of run AO (140af36, a clean clone with an empty build
+folder, which had run every stage), fast-forwarded to d1bca1a: the stage inputs up to placement are unchanged
+there, so the flow reran from the clock-tree stage to GDS (2 hours 12 minutes), then the full sign-off run in both
+modes at every corner, the own checks and the hand-off views (1 hour 41 minutes). It gave **SIGNOFF PASS** with
+28 checks passed, setup +2.6 ps at SS and hold +14.1 ps at FF among them, and the record (runs/signoff.csv) was
+rewritten with its figures. The own outline check passes at 52.24% starting utilization. One own check fails:
+the partial-load power ratio, 53.3% against 40% (signoff/pending). Run record runs/r22_release_1_3.rst.
+
+Against release 1.1, release 1.3 keeps the 12-cycle slot, 900 MHz with setup and hold met, the first grant in 25
+cycles and every other target of the table below; these figures moved: setup at SS +2.6 ps against +3.8 ps, hold
++14.1 ps against +12.1 ps, port skew 44.6 ps at SS against 45.0 ps, clock slew at TT 44.6 ps against 41.6 ps,
+SLVT share 1.65% against 1.25%, 118,325 placed cells against 117,260, full-load standard-cell power 9.53 mW
+against 9.18 mW (within release 1.1's own aim of 9.79 mW), idle 7.3% against 6.7%, and the partial-load ratio
+53.3% against 51.2%, which stays a listed miss. The power rose with the clock tree's far-sink buffers ahead of
+the gates (runs/r22_release_1_3.rst).
+
+Release 1.2 (run AM, a clean checkout of 27aef85, SIGNOFF PASS, runs/r19_release_1_2.rst) carried the same three
+repairs with equal heads ordered by time stamp, whose larger netlist gave 53.45% starting utilization in the frozen
+outline, so its own outline check failed; release 1.3 orders them by loading.
 
 Release 1.1, on its own RTL, for comparison.
 
@@ -75,28 +86,28 @@ the LEF's 1,845 pins, layers and outline match the pin order and the final DEF.
 
 ## Targets and results
 
-Figures from run AM (release 1.2, a clean checkout of 27aef85, 12 threads, runs/r19_release_1_2.rst), with run
+Figures from run AQ (release 1.3, d1bca1a, 12 threads, runs/r22_release_1_3.rst), with run
 AI's beside them (release 1.1, a clean checkout of bacc07c, runs/r18_release_1_1.rst). Release 1.0's are in
 runs/r16_release_1_0.rst.
 
-| target | limit | release 1.1, run AI | release 1.2, run AM |
+| target | limit | release 1.1, run AI | release 1.3, run AQ |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +3.8 ps (met) | +6.5 ps (met) |
-| hold at SS, TT and FF | slack >= 0 | +12.1 ps at FF (met) | +12.3 ps at FF (met) |
-| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | met in both modes at every corner; `scan_en` in mode shift +5.08 ns setup at SS, +19.5 ps hold at FF |
-| port registers within 5% of the mean arrival | 55.6 ps | 45.0 ps at SS, 37.2 ps at TT, 32.3 ps at FF (met) | 35.9 ps at SS, 27.3 ps at TT, 23.0 ps at FF (met) |
-| clock slew at TT | 60 ps | 41.6 ps | 41.9 ps |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +3.8 ps (met) | +2.6 ps (met) |
+| hold at SS, TT and FF | slack >= 0 | +12.1 ps at FF (met) | +14.1 ps at FF (met) |
+| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | met in both modes at every corner; `scan_en` in mode shift +5.11 ns setup at SS (the worst path captured by `clk` in that mode), the mode's worst hold +14.1 ps at FF |
+| port registers within 5% of the mean arrival | 55.6 ps | 45.0 ps at SS, 37.2 ps at TT, 32.3 ps at FF (met) | 44.6 ps at SS, 26.3 ps at TT, 24.6 ps at FF (met) |
+| clock slew at TT | 60 ps | 41.6 ps | 44.6 ps |
 | throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | 12 cycles |
 | first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | 25 cycles |
-| placed cells | estimate about 50,000; corrected plan about 113,000 to 117,000 at K = 3 | 117,260: 74,316 synthesized logic, 11,593 flops, 344 clock gates, 15,240 hold buffers, 12,139 repair buffers, 3,564 clock-tree cells, 64 scan port buffers; 86,208 logic cells within the sign-off size plan of 100,000 | 121,133 (100,051 synthesized) |
-| SLVT share | at most 25% | 1.25% (own check, final netlist) | 1.59% |
+| placed cells | estimate about 50,000; corrected plan about 113,000 to 117,000 at K = 3 | 117,260: 74,316 synthesized logic, 11,593 flops, 344 clock gates, 15,240 hold buffers, 12,139 repair buffers, 3,564 clock-tree cells, 64 scan port buffers; 86,208 logic cells within the sign-off size plan of 100,000 | 118,325 (95,715 synthesized) |
+| SLVT share | at most 25% | 1.25% (own check, final netlist) | 1.65% |
 | scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | 32 chains, longest 374; shift simulation passes |
-| outline | 2.5:1 at 52% starting utilization, frozen | 311.850 x 124.740 um, die_area_um2 goal 38,900.169 um2 passes; 52.00% (59.58% after routing, without fill) | the same frozen outline, die-area goal passes; 53.45% starting utilization (misses, signoff/pending; 52.24% with the order of loading, run AN) |
+| outline | 2.5:1 at 52% starting utilization, frozen | 311.850 x 124.740 um, die_area_um2 goal 38,900.169 um2 passes; 52.00% (59.58% after routing, without fill) | the same frozen outline, die-area goal passes; 52.24% starting utilization (met; 59.80% after routing, without fill) |
 | flops behind clock gates | at least 92% | 99.25% | 99.25% |
-| idle and partial-load power | 15% and 40% of full load | 6.7% and 51.2% (partial misses) of 9.18 mW, routed netlist with its parasitics; the four partial-load inputs are accepted at 100.2% of line rate over the window | 6.5% and 51.1% (partial misses) of 9.34 mW |
+| idle and partial-load power | 15% and 40% of full load | 6.7% and 51.2% (partial misses) of 9.18 mW, routed netlist with its parasitics; the four partial-load inputs are accepted at 100.2% of line rate over the window | 7.3% and 53.3% (partial misses) of 9.53 mW |
 | SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | pass |
 | no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | passes |
-| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.32% VSS at 33.97 mW (SRAMs 24.8 mW) | 1.20% VDD, 1.33% VSS at 34.13 mW |
+| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.32% VSS at 33.97 mW (SRAMs 24.8 mW) | 1.20% VDD, 1.33% VSS at 34.35 mW |
 | DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | pass |
 | equivalence, gate-level simulation, crossings | sign-off | pass | pass; crossings 12 of 12 |
 | mutants and coverage | sign-off bars | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% |
@@ -134,8 +145,14 @@ Closed:
   abstract LEF, a Liberty model a corner, netlist, SPEF, SDC, pin order, bump list, power and IR reports) into
   build/flow/handoff, and fails if any step fails. Runs N, R and S ran it from clean checkouts of the frozen RTL,
   runs R and S without a stop.
-- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S, T, W, X, Z, AI and
-  AM, runs S, X, Z, AI and AM from clean checkouts.
+- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S, T, W, X, Z, AI, AM
+  and AQ, runs S, X, Z, AI and AM from clean checkouts, run AQ from the clock-tree stage on in a clean checkout's
+  build.
+- Release 1.3 (runs/r22_release_1_3.rst): run AQ at d1bca1a, SIGNOFF PASS with the lock and the die-area goal
+  compared and the record rewritten; the own outline check passes at 52.24%. The order of equal heads by loading
+  (8ec5103), tie cells split at placement (140af36), hold buffers where the short path branches off (900db09) and
+  far clock sinks buffered after the tree's last pin moves, with the port registers balanced last (d1bca1a), each
+  mend a miss of runs AM, AN, AO and AP (runs/r20_order_of_loading.rst, runs/r21_release_1_3.rst).
 - Release 1.2 (runs/r19_release_1_2.rst): run AM from a clean checkout of 27aef85, with the lock and the die-area
   goal compared and the record rewritten unchanged; the three repairs each have a bench test that fails on release
   1.1's RTL; `scan_en` is timed in mode shift.
@@ -162,26 +179,8 @@ Closed:
 
 Open (signoff/pending):
 
-- Outline: the frozen outline, which the locked die-area goal fixes, gives release 1.2's netlist 53.45% starting
-  utilization against 52%, because the order of equal heads by time stamp added 48 16-bit compares (5,248
-  synthesized cells). Attempt 1 keeps that order by one bit a pair that a load sets (the head loaded first goes
-  first), which gives 52.24% (outline check passes) and a tighter waiting bound. Its layout, run AN, passed 27
-  sign-off checks (setup +5.4 ps, hold +12.8 ps; 9.28 mW full load, partial ratio 52.1%) and failed the electrical
-  check on one pin, the far end of a tie cell's net that no flow stage
-  split (0.34 ns of slew against 0.32 ns; runs/r20_order_of_loading.rst). The placement stage now gives each TIELO
-  load its own tie cell (140af36). Run AO, a clean flow run at that commit, ended with -9.67 ps of hold at FF on two
-  matcher flops, where the ECO stage had put hold buffers on a tail that the setup paths share; the ECO stage now
-  places them where the short path branches off (900db09). Run AP, the flow from that stage on and the full
-  sign-off, met setup (+3.1 ps in the flow) and hold (+12.2 ps) and the outline check (52.24%), and failed the
-  electrical check on 13 clock-gate pins of the matcher (0.373 ns of slew against 0.32 ns), all on one net of the
-  clock tree whose 30 loads spread over 80 um, which the tree's far-sink step, made for registers, leaves as it
-  is, and the port skew (62.5 ps at SS against 55.6 ps, 34 of 1,765 port registers over; runs/r21_release_1_3.rst).
-  The clock-tree stage now gives every clock sink more than 40 um from its driver a buffer after its last step
-  that moves clock pins, and balances the port registers again as its last step (d1bca1a; on run AO's placement,
-  worst clock-pin slew 293 ps against 702 ps in the placement estimate, port registers within -28.1 and +28.8 ps
-  of the mean at SS). Run AQ, the flow from the clock-tree stage on at d1bca1a with the full sign-off, is the
-  layout that is to close this row; until its record lands, the row stays open.
-- Partial-load power ratio: 51.1% against 40% in run AM (release 1.2; 51.2% in release 1.1, 54.1% in release 1.0);
+- Partial-load power ratio: 53.3% against 40% in run AQ (release 1.3; 51.1% in release 1.2, 51.2% in release 1.1,
+  54.1% in release 1.0), up in release 1.3 with the clock tree's far-sink buffers ahead of the gates;
   the idle ratio meets its limit. The four partial-load inputs are taken at line rate over the window, but at
   fanout 8 they offer 20.8 copies a slot, of which 12.4 are served against 15.4 at full load, so their queues grow
   and the matcher, queue pairs and residue stores work near full load. Three attempts missed before release 1.1:
@@ -193,17 +192,19 @@ Known limit without a row: mode shift times `scan_en` from `clk` only. The 66 SE
 held at 1 there, because from `clk` they would take the crossing bound of one core period, which the tester's
 3 ns cannot meet, so the tester must change `scan_en` only while `clk_reg` stands (integration notes).
 
-Known limit without a row: the Liberty models' clock-to-output arcs are 0.4 to 1.9 ps faster than the routed
-netlist's in run AI (reg_ack at the slow corner 1.92 ps, 0.64%; in release 1.0 2.07 ps, the one row beyond the
+Known limit without a row: the Liberty models' clock-to-output arcs are 0.8 to 1.8 ps faster than the routed
+netlist's in run AQ (reg_ack at the slow corner 1.79 ps, 0.61%), 0.4 to 1.9 ps in run AI (reg_ack at the slow corner 1.92 ps, 0.64%; in release 1.0 2.07 ps, the one row beyond the
 check's 2 ps). The model holds each port wire as a lumped pin capacitance and leaves out part of its RC delay,
 which grows with the wire's resistance, about 1 kohm on reg_ack (runs/r16_release_1_0.rst).
 
 Checked only in part, by the sign-off command's own notes: the DRC deck runs on 84 of the die's 416 windows in
 each draw. On run AI's GDS (release 1.1) nine draws passed (the default and seeds 2 to 9) and cover 286 of the
 windows, as scripts/drc_window_count.py counts them from the window files; 86 of the 130 never drawn lie in the
-four rows over the SRAMs, and those 130 were not checked on this layout. On run W's GDS, whose geometry release
+four rows over the SRAMs, and those 130 were not checked on this layout. On run AQ's GDS (release 1.3) only the
+default draw ran (84 windows); no seeded draw was run on it. On run W's GDS, whose geometry release
 1.0's runs X and Z repeat, eleven draws had covered 303 windows. 133 of 36,166 compare points of the RTL-to-netlist check rest
-on random simulation instead of a proof in run AI (123 in release 1.0). Four mutants of the main draw and seven of
+on random simulation instead of a proof in run AI (123 in release 1.0); in run AQ the check reports every output,
+register, clock, reset and macro input proved, with scan_en and test_mode at 0. Four mutants of the main draw and seven of
 the review draws survive, each changing logic whose value no port shows (runs/function_bench_mutants.rst).
 
 ## Use
