@@ -117,8 +117,9 @@ IR drop, VSS                    1.32%                   1.32%                   
 
 The clock tree costs power: ``clock_power_mw`` of the sign-off power run is 5.18 mW against 4.76 mW in run AP, and
 full-load standard-cell power rose to 9.53 mW, within release 1.1's own aim of at most 9.79 mW. The 62 far-sink
-buffers after the moves sit ahead of the gates, where they run in every load, and the partial-load ratio rose to
-53.3%; the power of each tree part was not compared with run AP's, whose table was overwritten.
+buffers after the moves sit ahead of the gates, where they run in every load, which is the likely reason for the
+rise and for the partial-load ratio of 53.3%; the power of each tree part was not compared with run AP's, whose
+table was overwritten, so this reason is not confirmed.
 
 Hand-off views
 --------------

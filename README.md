@@ -18,8 +18,9 @@ and equal weights inside an input go to the head loaded first, so every head is 
 specification's waiting bound; a bad descriptor is dropped in the cycle after it is taken even while the hold
 register is full; and mode shift times `scan_en` from `clk` with the tester's 3 ns, holding the SE pins of the
 `clk_reg` chain at 1 (the tester changes `scan_en` only while `clk_reg` stands). The bench holds a test for each,
-which fails on release 1.1's RTL. Release 1.3 is the checkout of d1bca1a. Its layout, run AQ, is `make signoff
-NUM_CORES=12 SIGNOFF_RECORD=--record` in the checkout of run AO (140af36, a clean clone with an empty build
+which fails on release 1.1's RTL. Release 1.3 is the commit that carries this status; its stage inputs are those
+of d1bca1a, the checkout of run AQ, and later commits change only documents and records. Its layout, run AQ,
+is `make signoff NUM_CORES=12 SIGNOFF_RECORD=--record` in the checkout of run AO (140af36, a clean clone with an empty build
 folder, which had run every stage), fast-forwarded to d1bca1a: the stage inputs up to placement are unchanged
 there, so the flow reran from the clock-tree stage to GDS (2 hours 12 minutes), then the full sign-off run in both
 modes at every corner, the own checks and the hand-off views (1 hour 41 minutes). It gave **SIGNOFF PASS** with
@@ -32,8 +33,9 @@ cycles and every other target of the table below; these figures moved: setup at 
 +14.1 ps against +12.1 ps, port skew 44.6 ps at SS against 45.0 ps, clock slew at TT 44.6 ps against 41.6 ps,
 SLVT share 1.65% against 1.25%, 118,325 placed cells against 117,260, full-load standard-cell power 9.53 mW
 against 9.18 mW (within release 1.1's own aim of 9.79 mW), idle 7.3% against 6.7%, and the partial-load ratio
-53.3% against 51.2%, which stays a listed miss. The power rose with the clock tree's far-sink buffers ahead of
-the gates (runs/r22_release_1_3.rst).
+53.3% against 51.2%, which stays a listed miss. The power rose in the clock tree (5.18 mW of clock power at
+sign-off against 4.76 mW in run AP), most likely in the new far-sink buffers ahead of the gates, which run in every
+load; the tree's parts were not compared with run AP's (runs/r22_release_1_3.rst).
 
 Release 1.2 (run AM, a clean checkout of 27aef85, SIGNOFF PASS, runs/r19_release_1_2.rst) carried the same three
 repairs with equal heads ordered by time stamp, whose larger netlist gave 53.45% starting utilization in the frozen
@@ -180,7 +182,7 @@ Closed:
 Open (signoff/pending):
 
 - Partial-load power ratio: 53.3% against 40% in run AQ (release 1.3; 51.1% in release 1.2, 51.2% in release 1.1,
-  54.1% in release 1.0), up in release 1.3 with the clock tree's far-sink buffers ahead of the gates;
+  54.1% in release 1.0), up in release 1.3 with the clock tree's power (most likely its far-sink buffers);
   the idle ratio meets its limit. The four partial-load inputs are taken at line rate over the window, but at
   fanout 8 they offer 20.8 copies a slot, of which 12.4 are served against 15.4 at full load, so their queues grow
   and the matcher, queue pairs and residue stores work near full load. Three attempts missed before release 1.1:
