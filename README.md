@@ -231,8 +231,10 @@ within its 20-minute aim; on the slower machines before it took 1,409 s at 30980
 | `make other-k` | the bench and model cases at K = 4, 5 and 6 |
 
 build/ may be a link to a cache folder; every result is rebuilt from the committed files. runs/signoff.csv is
-written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds the figures of record run AH,
-which run AI repeats. `make signoff` from a clean checkout took 3 hours 8 minutes in run AI on 12 threads: 38
+written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds the figures of run AQ
+(release 1.3). From the clock-tree stage on, run AQ took 2 hours 12 minutes to GDS and 1 hour 41 minutes for the
+sign-off run, the own checks and the hand-off views on 12 threads; run AO, the same checkout's full flow to GDS,
+took 2 hours 42 minutes. `make signoff` from a clean checkout took 3 hours 8 minutes in run AI on 12 threads: 38
 minutes to global route, 32 for detailed route, 52 for the ECO stage with its fresh global route and second
 detailed route, 13 for the swap and threshold stages, 4 for the final stage and GDS, 42 for the sign-off run with
 the own checks beside it and 5 for the hand-off views (peak memory 23.7 GB). It took 3 hours 29 minutes in run S
