@@ -135,6 +135,9 @@ read of a core address while the core is in      returns 0 and sets STATUS.READ_
 reset                                            touched
 write of a core address while the core is in     completes with no effect
 reset
+write to DROPS, SLOT or HEAD while the core      the weights keep the CONFIG they use. The crossing carries the
+runs                                             write data, but the core takes it as CONFIG only at address
+                                                 0x001
 core access in flight when the core enters       a core access, read or write, that the core has not answered
 reset                                            when it enters reset completes as a read in reset (0,
                                                  READ_IN_RESET set); one that it answered just before may

@@ -132,3 +132,52 @@ equal term of output 5's final key compare stuck at 1   split_keys: older and yo
 
 The draw then catches 26 of 30 and the control draw 20 of 20, so ``mutants`` passes. The four survivors left are
 those of the earlier draw listed above, each on logic whose value no port shows.
+
+Core writes outside CONFIG
+--------------------------
+
+A one-line fault in the register port passed every CI test at 4d08bda. In ``mcs_regs`` the load condition of the
+core's CONFIG copy was changed from ``core_start & request_config & request_we`` to ``core_start & request_config |
+request_we``, so that every core write (DROPS, SLOT or HEAD as well as CONFIG) loads its write data into the
+CONFIG that the weight units use. The register side keeps its own CONFIG, so a read of CONFIG still returns the
+value written, and only the grants can show the change. The ``registers`` run of the main bench writes DROPS with
+data 0x12345678 and 0xFFFFFFFF, but it writes CONFIG again before its next weight contest, so the wrong CONFIG
+was never used in a contest. The main bench is locked, so the test went into a second bench of the same top,
+tb/snowdon_mcs_regs_tb.sv (``[[extra_bench]]``, one run, ``test=core_writes``), written from the interface and
+the specification without the RTL's unit files.
+
+Each step of the run ends in a weight contest: under full backpressure input 2 receives a fanout-1 descriptor
+and input 3, about five slots later, a fanout-16 one. Output 0 is then opened alone, and the first grant of
+output 0 shows which weights the core used. CONFIG 0x12 gives the younger, wider head the win for age gaps up to 7
+slots, CONFIG 0x03 the older head from 2 slots on; the bench measures the gap (63 cycles) and computes both
+winners from the specification's weight formula. Every grant is also checked for phase 9, pointer, residue,
+backpressure and ``grant_last``.
+
+===== ================================================== ============== ================= ==============
+step  register writes before the contest                 expected       RTL               faulty copy
+===== ================================================== ============== ================= ==============
+1     none (reset CONFIG 0x12)                           younger        younger           younger
+2     DROPS 2 with 0x03                                  younger        younger           older (fail)
+3     SLOT with 0x03                                     younger        younger           older (fail)
+4     HEAD word 0 with 0x03                              younger        younger           older (fail)
+5     CONFIG 0x03                                        older          older             older
+6     DROPS 2, SLOT and HEAD with 0x12                   older          older             younger (fail)
+7     CONFIG 0x12                                        younger        younger           younger
+===== ================================================== ============== ================= ==============
+
+The run simulates 2 us. On a copy of the project with the fault, ``signoff run --only design,bench`` still passes
+(16 of 16 items, the main bench's 12 runs), while coverage and mutants both fail on the new run:
+
+.. code-block:: text
+
+   error run: run test=core_writes of snowdon_mcs_regs_tb does not pass: BENCH FAIL: 4 problems in test
+   core_writes, after: FAIL core_writes at 424.402 ns: step 2, DROPS 2 written with 0x03: input 2 (older) won
+   output 0, expected input 3 (younger)
+
+In these runs the sign-off command ran the extra bench in its coverage and mutants checks only, and its help
+states that an extra bench does not count at a release, where only the locked bench binds. The bench check
+therefore passes on this fault, and a ``--release`` run was not tried on the faulty copy. CI runs coverage and
+mutants, so it fails on the fault. The run passes at K = 4, 5 and 6 as well, in direct Verilator runs on
+copies with NUM_CLASSES changed; ``make other-k`` runs only the bench check and so leaves it out. It has not been
+run on a netlist. The interface's table of requests that meet gives the outcome: a write to
+DROPS, SLOT or HEAD leaves the core's CONFIG as it was.

@@ -28,6 +28,12 @@ name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 lib = "build/lib/fakeregfile_64x64.lib"
 
+# Register writes to core addresses other than CONFIG, seen in the weights
+[[extra_bench]]
+top = "snowdon_mcs_regs_tb"
+files = ["tb/snowdon_mcs_regs_tb.sv"]
+plusargs = ["+test=core_writes"]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]

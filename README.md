@@ -19,7 +19,8 @@ specification's waiting bound; a bad descriptor is dropped in the cycle after it
 register is full; and mode shift times `scan_en` from `clk` with the tester's 3 ns, holding the SE pins of the
 `clk_reg` chain at 1 (the tester changes `scan_en` only while `clk_reg` stands). The bench holds a test for each,
 which fails on release 1.1's RTL. Release 1.3 is the commit that carries this status; its stage inputs are those
-of d1bca1a, the checkout of run AQ, and later commits change only documents and records. Its layout, run AQ,
+of d1bca1a, the checkout of run AQ, and later commits change only documents, records and a second bench with its
+entry in the sign-off configuration, which no flow stage reads. Its layout, run AQ,
 is `make signoff NUM_CORES=12 SIGNOFF_RECORD=--record` in the checkout of run AO (140af36, a clean clone with an empty build
 folder, which had run every stage), fast-forwarded to d1bca1a: the stage inputs up to placement are unchanged
 there, so the flow reran from the clock-tree stage to GDS (2 hours 12 minutes), then the full sign-off run in both
@@ -207,7 +208,11 @@ default draw ran (84 windows); no seeded draw was run on it. On run W's GDS, who
 1.0's runs X and Z repeat, eleven draws had covered 303 windows. 133 of 36,166 compare points of the RTL-to-netlist check rest
 on random simulation instead of a proof in run AI (123 in release 1.0); in run AQ the check reports every output,
 register, clock, reset and macro input proved, with scan_en and test_mode at 0. Four mutants of the main draw and seven of
-the review draws survive, each changing logic whose value no port shows (runs/function_bench_mutants.rst).
+the review draws survive, each changing logic whose value no port shows (runs/function_bench_mutants.rst). A
+fault found outside the draws, core writes to DROPS, SLOT or HEAD that load their data into the core's CONFIG,
+is caught only by the second bench, tb/snowdon_mcs_regs_tb.sv. The sign-off command runs it in coverage and
+mutants, so CI fails on that fault. Its bench check does not run it, and by the command's help an extra bench
+does not count at a release, where only the locked bench binds. It has not been run on a netlist.
 
 ## Use
 
@@ -258,7 +263,7 @@ Verilator 5, Icarus Verilog, KLayout and Python 3. Nothing of the kit is copied 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; mcs_pkg.sv holds NUM_CLASSES and the class tables |
-| tb/ | the top-level bench and the SRAM simulation models |
+| tb/ | the top-level bench (locked), a second bench for register writes, the SRAM simulation models |
 | model/ | the reference model and the case generator |
 | tests/cases/ | the generated directed cases |
 | constraints/ | SDC for the modes func and shift, and the flow's SDC |
