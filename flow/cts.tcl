@@ -77,11 +77,11 @@ foreach {iterm old_net} $sram_clocks {
   }
   if {$best eq ""} { error "no leaf of $old_net for [[$iterm getInst] getName]" }
 
-  # A BUFx12 beside the pins drives each SRAM's clock, since a leaf net reaching 40 um to the macro edge gave
-  # slews near 200 ps there.
+  # A buffer beside the pins drives each SRAM's clock, since a leaf net reaching 40 um to the macro edge gave
+  # slews near 200 ps there. A BUFx4 drives the 25 to 50 fF of the pins for a third of a BUFx12's internal power.
   set sram [[$iterm getInst] getName]
   if {![dict exists $sram_nets $sram]} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_clock_[dict size $sram_nets]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] sram_clock_[dict size $sram_nets]]
     set net [odb::dbNet_create $block sram_clock_net_[dict size $sram_nets]]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $best
@@ -348,7 +348,9 @@ estimate_parasitics -placement
 # FAR SINKS
 # A few leaf clusters reach registers placed 100 um from their buffer, whose clock pins then see slews of 120 ps.
 # Sinks more than 40 um from their driver are grouped with those within 20 um of the group's first sink, and each
-# group gets a BUFx12 of its own at its centre. This first pass takes registers only; the pass after the last step
+# group gets a buffer of its own at its centre: a BUFx2 for up to four sinks and a BUFx4 for more. A BUFx12 there
+# cost about 5 uW each in every load (run AQ: 0.34 mW for the 49 ahead of the unit gates) for an edge that the
+# short wire of a group does not need. This first pass takes registers only; the pass after the last step
 # that moves clock pins (below the gates) takes every sink: registers, clock gates and the tops of delay chains.
 # The SRAM clock buffers keep the taps chosen for them by arrival.
 set dbu [$block getDbUnitsPerMicron]
@@ -402,7 +404,8 @@ proc buffer_far_sinks {registers_only} {
         incr sum_x $x
         incr sum_y $y
       }
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_far_$far_buffers]
+      set master [expr {[llength $members] <= 4 ? "BUFx2_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_far_$far_buffers]
       set far_net [odb::dbNet_create $block clock_far_net_$far_buffers]
       $far_net setSigType CLOCK
       [$buffer findITerm A] connect $net
@@ -655,6 +658,46 @@ refresh_parasitics
 lassign [port_offsets $registers] mean offsets
 report_port_offsets "with the delay elements" $offsets
 
+# LIGHT BUFFERS AHEAD OF THE UNIT GATES
+# The tree ahead of the root gate and the trunk from the root gate to the unit gates run whenever any input is
+# busy, and most of their BUFx12 drive less than 20 fF, where a BUFx4 gives nearly the same edge for a third of the
+# internal power (run AQ: 74 such buffers, 0.27 mW at partial load). They are resized once every step that moves a
+# clock pin onto a tree net is done, since the balancing above moves late gates up onto them, and the port
+# registers are balanced again after. Buffers below a unit or slice gate keep the BUFx12.
+set light_load 20.0              ;# fF
+set light_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+proc ahead_of_unit_gates {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return [string match *u_root_gate* [$driver getName]] }
+    if {![regexp {^(BUF|INV)} $master]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set light {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_L"} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || ![ahead_of_unit_gates [[$inst findITerm A] getNet]]} {
+    continue
+  }
+  set pin [sta::find_pin [string map {\\ {}} "[$inst getName]/Y"]]
+  set load [expr {[[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max] * 1e15}]
+  if {$load < $light_load} { lappend light $inst }
+}
+foreach inst $light { $inst swapMaster $light_master }
+puts "[llength $light] clock buffers ahead of the unit gates made BUFx4"
+refresh_parasitics
+
 # PORT REGISTERS AGAIN
 # Gates moved onto a source net load it and move its other sinks by up to 24 ps (run AO: port registers from +29 to
 # +53 ps at SS here, and 62.5 ps at sign-off against 55.6 ps), and the far-sink buffers add their own delay. The
@@ -664,6 +707,26 @@ report_port_offsets "with the delay elements" $offsets
 set port_gate_reach $port_reach
 source flow/port_clocks.tcl
 puts "far-sink buffers after the port registers: [buffer_far_sinks 0]"
+
+# Moves up the tree can leave a clock buffer with no load, which still runs.
+set unloaded 0
+while 1 {
+  set idle_buffers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    if {![llength [sinks_of $output]] && ![llength [$output getBTerms]]} { lappend idle_buffers $inst }
+  }
+  if {![llength $idle_buffers]} break
+  foreach inst $idle_buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr unloaded
+  }
+}
+puts "$unloaded clock buffers without a load removed"
 refresh_parasitics
 lassign [port_offsets $registers] mean offsets
 report_port_offsets "final" $offsets
