@@ -418,6 +418,12 @@ power, and each chain is brought back to the mean arrival of its registers with 
 front of a gate whose enable has the chain's delay and 25 ps of setup slack to spare is placed below the gate
 instead, so that it runs only while the gate is open. The port gates keep their delay above them.
 
+A clock pin more than 40 um from its driver gets a buffer of its own beside it, shared with the sinks within 20 um,
+once after the registers are balanced and again after the last step that moves clock pins. These buffers are
+BUFx2, or BUFx4 for more than four sinks, and the SRAM clock buffers are BUFx4. Ahead of the unit gates the tree
+runs whenever any input is busy, so every BUFx12 there that drives less than 20 fF becomes a BUFx4 before the port
+registers are balanced for the last time.
+
 After routing, a stage moves every cell with setup slack to spare one threshold voltage up (SLVT to LVT, LVT to
 RVT) to save leakage. Each endpoint keeps its setup and hold slack at SS and FF, or 10 ps where it had more. The
 clock network, the clock gates and the flops keep their threshold voltage, because the RVT flops' clock pins are

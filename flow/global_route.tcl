@@ -23,7 +23,12 @@ set_max_transition 150 [current_design]
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
+
+# The incremental route can end in congestion around the new cells that a fresh route does not have (run AR:
+# GRT-0116 after this repair, with no overflow before it), so each incremental route is followed by a fresh one,
+# which must end without overflow.
+global_route -end_incremental -allow_congestion
+global_route -congestion_report_file $flow_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # HOLD BUFFERS
@@ -81,7 +86,8 @@ for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
   add_hold_buffers
   detailed_placement
-  global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_hold.rpt
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_report_file $flow_dir/reports/congestion_hold.rpt
   estimate_parasitics -global_routing
 }
 puts "$hold_buffers hold buffers in front of SI and D pins"
