@@ -29,6 +29,12 @@ modes at every corner, the own checks and the hand-off views (1 hour 41 minutes)
 rewritten with its figures. The own outline check passes at 52.24% starting utilization. One own check fails:
 the partial-load power ratio, 53.3% against 40% (signoff/pending). Run record runs/r22_release_1_3.rst.
 
+Commits from a5d4f25 on change the clock-tree stage (lighter buffers where the tree runs in every load) and the
+global-route stage (a fresh route after each incremental one), to bring the partial-load ratio back down. Their
+layout, run AR (stage inputs of 70b76d1), reached GDS with the flow's setup +6.3 ps at SS and hold +9.8 ps at FF,
+and its own power check gives 50.7% at partial load and 6.3% idle of 8.91 mW. Its sign-off run has not finished,
+so release 1.3 stays the signed-off layout and the figures below are release 1.3's.
+
 Against release 1.1, release 1.3 keeps the 12-cycle slot, 900 MHz with setup and hold met, the first grant in 25
 cycles and every other target of the table below; these figures moved: setup at SS +2.6 ps against +3.8 ps, hold
 +14.1 ps against +12.1 ps, port skew 44.6 ps at SS against 45.0 ps, clock slew at TT 44.6 ps against 41.6 ps,
