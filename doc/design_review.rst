@@ -106,8 +106,8 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - Sparse M7 straps, M8 and M9 densest over the SRAM row, a bump row along the SRAM row, and a per-region IR
        estimate before placement.
      - signoff ir with the bumps as power sources
-     - passes: 1.20% on VDD and 1.33% on VSS against 2.4% in runs R and S and on run N's layout (estimate,
-       SRAMs at the specification's 24.8 mW); runs J and K had counted the SRAM views' own power on top and read
+     - passes in runs R, S and AR and on run N's layout; run AR: 1.20% on VDD and 1.20% on VSS against 2.4%
+       (estimate, SRAMs at the specification's 24.8 mW); runs J and K had counted the SRAM views' own power on top and read
        4.17% and 4.37%
    * - R-13
      - The kit's SRAM models OR new data into the old word, and the register-file model's pins differ from its
@@ -156,14 +156,15 @@ status column says what the latest recorded run showed; runs/ has the figures.
      - A head at age 255 takes the cap of 1023, equal weights inside an input go to the head loaded first, and the
        specification states the waiting bound.
      - test=arrival+waiting_inputs; test=idle+waiting_classes; cases class_ties, capped_order and load_order
-     - the tests pass on the RTL; release 1.3 layout run AQ (order of loading), SIGNOFF PASS
+     - the tests pass on the RTL; release 1.3 layout run AQ and release 1.4 layout run AR (order of loading),
+       SIGNOFF PASS
    * - R-19
      - A bad descriptor taken while a good one waits in the hold register for a full region stays in the capture
        register with ``desc_ready`` low until the load window, and its drop is counted late.
      - medium
      - A drop leaves the capture register in the next cycle, and only a move waits for the hold register.
      - test=errors+drop_while_held
-     - passes (run AQ)
+     - passes (runs AQ and AR)
    * - R-20
      - Mode shift holds ``scan_en`` by case analysis, so no sign-off mode times it into the 11,500 SE pins, while
        the flow relaxes it on a reason that no check stood behind.
@@ -172,4 +173,4 @@ status column says what the latest recorded run showed; runs/ has the figures.
        66 flops, and the flow's bound of six core cycles lies inside it. The tester changes ``scan_en`` only while
        ``clk_reg`` stands, so chain 31's SE pins are held at 1 in that mode.
      - sign-off timing in mode shift; CI step scan_enable on the stitched database
-     - passes (run AQ: +5.11 ns setup at SS; the mode's worst hold +14.1 ps at FF)
+     - passes (run AR: +5.10 ns setup at SS; the mode's worst hold +9.8 ps at FF)

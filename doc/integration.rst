@@ -4,17 +4,18 @@ Snowdon-MCS integration notes
 ``snowdon_mcs`` is hardened as one flat block with its own clock trees and its own power grid up to M9. The top
 places it with its long south edge against the buffer manager and feeds it from bumps directly above it. These
 notes give what the top needs beyond the port behaviour of the interface note. The views are those of release
-1.3, from run AQ (runs/r22_release_1_3.rst): ``make signoff`` on 12 threads at d1bca1a, whose sign-off run passed
-with the locked limits compared and wrote the record. Release 1.3 has release 1.0's outline and pins; its RTL,
-constraints, clock tree, hold buffers and threshold voltages differ from release 1.1's, and with them the power,
-the hold margin, the clock arrivals and the Liberty arcs given here. The block is not signed off, because the
+1.4, from run AR (runs/r23_partial_load_clock_power.rst): ``make signoff`` on 12 threads with the stage inputs of
+70b76d1, whose sign-off run passed with the locked limits compared and wrote the record. Release 1.4 has release
+1.0's outline and pins and release 1.3's RTL and constraints; its clock tree, hold buffers and threshold voltages
+differ from release 1.3's, and with them the power, the hold margin, the clock arrivals and the Liberty arcs given
+here. The block is not signed off, because the
 project's own partial-load power check fails (README).
 
-The release record sets each corner's Liberty model beside the routed netlist with its parasitics: the input checks
-agree to 0.01 ps, and the clock-to-output arcs of the model are 0.8 to 1.8 ps faster than the netlist's (under 1%;
-run AQ), reg_ack the most, because the model holds each port wire as a lumped capacitance and leaves out part of its RC
-delay, which grows with the wire's resistance (about 1 kohm on reg_ack). Allow that much at the top: setup at the
-block's outputs may be up to 1.8 ps worse, and hold that much better, than the model gives. ``make -f flow/flow.mk
+The release record of run AQ set each corner's Liberty model beside the routed netlist with its parasitics: the
+input checks agreed to 0.01 ps, and the clock-to-output arcs of the model were 0.8 to 1.8 ps faster than the
+netlist's (under 1%), reg_ack the most, because the model holds each port wire as a lumped capacitance and leaves out part of its RC
+delay, which grows with the wire's resistance (about 1 kohm on reg_ack). Run AR's views were not compared. Allow that much at the top: setup at the block's outputs may be up to 1.8 ps
+worse, and hold that much better, than the model gives. ``make -f flow/flow.mk
 handoff-arcs lef-readback`` repeats that comparison and the read-back of the abstract on any finished build.
 
 Hand-off views
@@ -56,13 +57,13 @@ delay in their arcs, so the top balances its tree to the block's clock pins.
 ============ ======== ======== ========
 clock        SS       TT       FF
 ============ ======== ======== ========
-clk          708 ps   515 ps   407 ps
-clk_reg      150 ps   107 ps    84 ps
+clk          771 ps   551 ps   427 ps
+clk_reg      156 ps   111 ps    87 ps
 ============ ======== ======== ========
 
-The table gives the mean arrival at the block's registers in run AQ, as sign-off's reference registers give it
-(release 1.1: clk 621, 453 and 360 ps). Port budgets count from that mean, and every port register lies within 44.6
-ps of it at SS, 26.3 ps at TT and 24.6 ps at FF (the specification's limit is 55.6 ps). The timing of the SRAM paths
+The table gives the mean arrival at the block's registers in run AR, as sign-off's reference registers give it
+(release 1.3: clk 708, 515 and 407 ps). Port budgets count from that mean, and every port register lies within 41.6
+ps of it at SS, 42.4 ps at TT and 41.9 ps at FF (the specification's limit is 55.6 ps). The timing of the SRAM paths
 rests on the kit's typical-only SRAM views with a 10% derate, so it is an estimate.
 
 Pins and layers
@@ -83,18 +84,18 @@ reports/bumps.txt). Each bump's 20 um pad feeds the mesh where its net's M9 stra
 and sign-off uses exactly those crossings as its sources.
 
 ============================== ===================================================================
-item                           run AQ, typical corner, workload activity
+item                           run AR, typical corner, workload activity
 ============================== ===================================================================
-total power                    34.35 mW (estimate; release 1.1: 33.97 mW)
+total power                    33.68 mW (estimate; release 1.3: 34.35 mW)
 SRAMs                          24.8 mW, from the specification's 2.5 mW and 1.2 mW an SRAM (estimate)
-standard cells                 9.53 mW at full load, 53.3% of it at partial load and 7.3% idle
-                               (release 1.1: 9.18 mW, 51.2% and 6.7%)
-static IR drop                 1.20% on VDD, 1.33% on VSS (estimate; release 1.1: 1.20% and 1.32%)
+standard cells                 8.91 mW at full load, 50.7% of it at partial load and 6.3% idle
+                               (release 1.3: 9.53 mW, 53.3% and 7.3%)
+static IR drop                 1.20% on VDD, 1.20% on VSS (estimate; release 1.3: 1.20% and 1.33%)
 ============================== ===================================================================
 
-Scaled to 1.25 times full-load power, the block's own drop is about 1.66% (run AQ), against the specification's 3%.
+Scaled to 1.25 times full-load power, the block's own drop is about 1.50% (run AR), against the specification's 3%.
 Drops of the levels add, so the bumps, the package and anything between them and the block's pads have at most the
-remaining 1.3% at that power.
+remaining 1.5% at that power.
 
 Test
 ----
@@ -103,11 +104,11 @@ Test
 the scan ports are timed with 30% of the period each way for the tester. ``test_mode`` is held at 1 for the whole
 test session. ``scan_en`` is timed from ``clk`` in the same way, so it must reach the block's pin within 3 ns of a
 ``clk`` edge, and it may change only while ``clk_reg`` stands, since sign-off holds the SE pins of the ``clk_reg``
-chain at 1. With that 3 ns, run AQ's worst setup path captured by ``clk`` in mode ``shift`` starts at ``scan_en``,
-with +5.11 ns of slack at SS (run AM: +5.08 ns), so ``scan_en`` settles at the SE pins of the ``clk`` chains
-within about 4.9 ns of the ``clk`` edge at which it leaves the tester; hold in that mode has at least +14.1 ps at
+chain at 1. With that 3 ns, run AR's worst setup path from ``scan_en`` in mode ``shift`` has +5.10 ns of
+slack at SS (run AQ: +5.11 ns), so ``scan_en`` settles at the SE pins of the ``clk`` chains
+within about 4.9 ns of the ``clk`` edge at which it leaves the tester; hold in that mode has at least +9.8 ps at
 FF, the mode's worst over all endpoints. The Liberty models are written in mode ``func`` and carry no scan timing. The 32 chains hold 31 chains of ``clk``
-flops (at most 374 flops each in run AQ) and one of the 66 ``clk_reg`` flops. Each SDFHx1 passes its bit inverted,
+flops (at most 374 flops each in run AR) and one of the 66 ``clk_reg`` flops. Each SDFHx1 passes its bit inverted,
 so a bit leaves a chain inverted when the chain has an odd number of inversions: in run W only chain 30
 (build/checks/scan/chains.txt lists every chain). The four synchronizer first stages and the four reset
 synchronizer flops are not scanned.
@@ -115,9 +116,10 @@ synchronizer flops are not scanned.
 Known limits
 ------------
 
-- The partial-load power ratio is 53.3% against the specification's 40% (release 1.1: 51.2%), and the
+- The partial-load power ratio is 50.7% against the specification's 40% (release 1.3: 53.3%), and the
   placed-cell count is more than twice the planned figure (README).
-- The worst hold slack inside the block is +14.1 ps at FF (run AQ; release 1.1: +12.1 ps). The Liberty models hold no
+- The worst hold slack inside the block is +9.8 ps at FF (run AR; release 1.3: +14.1 ps), below the 12 ps that the
+  flow aims to keep for this run. The Liberty models hold no
   internal paths, and a different clock slew or parasitics at the ``clk`` pin move these paths, so the top must
   check them in a flat run with the block's netlist and SPEF. The margin is kept for that run, which can read hold
   inside a block a few ps worse than the block's own sign-off.

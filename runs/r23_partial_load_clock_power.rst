@@ -148,14 +148,14 @@ Run AR
 One build folder, empty at the start, in this checkout on 12 threads: ``make -f flow/flow.mk build/flow/4_cts.odb``
 with the stage inputs of d1bca1a (synthesis to placement, 19 minutes), the clock tree of a5d4f25 (16 minutes), and
 ``make signoff NUM_CORES=12 SIGNOFF_RECORD=--record`` at 70b76d1 from global route on: global route 17 minutes,
-detailed route 28, the ECO stage 79, the swap, threshold and final stages with GDS 29. The sign-off run had not finished when this record was written.
+detailed route 28, the ECO stage 79, the swap, threshold and final stages with GDS 29, and the sign-off run, own
+checks and hand-off views 2 hours 16 minutes.
 
 =============================================== ==================
 flow figure                                     run AR
 =============================================== ==================
 setup at SS after global route                  -11.25 ps
-setup and hold at SS and FF after detailed      -48.02 ps, -82.96 ps
-route (the ECO stage's start)
+setup and hold at the ECO stage's start         -48.02 ps, -82.96 ps
 hold buffers before detailed route              5,397
 ECO stage, repair_timing -hold                  52 buffers, then 1 by the stage's own rounds
 SLVT swaps                                      3 cells
@@ -163,6 +163,43 @@ worst setup at SS, flow's final                 +6.30 ps
 worst hold at FF, flow's final                  +9.77 ps (the stage aims at 12 ps)
 router markers after the ECO reroute            0
 =============================================== ==================
+
+The sign-off run:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1954 s
+   PASS  slack        36 of 36 items passed, 1959 s
+   PASS  power        4 of 4 items passed, 2084 s
+   PASS  clocks       16 of 16 items passed, 7329 s
+   PASS  ir           2 of 2 items passed, 7583 s
+   PASS  routing      5 of 5 items passed, 7844 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS snowdon_mcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Seven of the 28 lines are shown; the other 21 passed as well. Among the items:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk | 0.041605 ns (at most 0.05555), ...; 0 of 1765 port registers over
+   port_skew/func/TT/clk | 0.042364 ns (at most 0.05555), ...; 0 of 1765 port registers over
+   port_skew/func/FF/clk | 0.04192 ns (at most 0.05555), ...; 0 of 1765 port registers over
+   slew/func/TT | 59.331 ps (at most 60), slice_enable[13]$_DFF_P_/CLK; 0 of 11641 pins over
+   slew/func/SS | 0 pins over; worst u_matcher/_18798_/A2 0.2517 ns (at most 0.32)
+   drop/VDD | 1.1959 % (at most 2.4), 8.37 mV at g_queue_pair[7].u_queue_pair/u_sram/u_macro (294.56, 101.712)
+   drop/VSS | 1.1994 % (at most 2.4), 8.4 mV at sram_clock_0 (27.027, 122.58)
+
+The own checks on the final database:
+
+.. code-block:: text
+
+   PASS outline: outline die 311.850 x 124.740 um, 2.5000:1 against 2.5:1, equal to the frozen 311.850 x 124.740 um; utilization 52.24% for the present netlist in the frozen core against 52% (now 60.18% with taps and repair, without fill)
+   FAIL power_ratios: idle 6.3% (limit 15%), partial 50.7% (limit 40%) of full-load standard-cell power 8.91 mW
+   PASS scan_structure: 32 chains, 11633 of 11641 flops chained, longest 374 (limit 500), 8 outside (0 unexpected)
+   PASS scan_shift: 32 chains, 446 shift cycles at 10 ns, 2671 bits compared, 0 mismatches
+   PASS clock_gating: 99.25% of flops behind a clock gate (11554 of 11641), target at least 92%
+   PASS slvt_share: 1.89% SLVT (2283 of 120575 cells) in final.odb, limit 25%
+   PASS xcheck: 0 unknown control output samples in 555 core and 153 register cycles after reset acted, 0 other problems
 
 The power check by part, routed netlist with its parasitics, mW, idle / partial / full:
 
@@ -181,6 +218,30 @@ ratios, idle and partial                        6.7%, 51.2%               6.3%, 
 Run AQ's routed figures by part were not kept; its totals were 0.70 / 5.08 / 9.53 mW. The partial run's inputs
 were accepted at 100.2% of line rate over the window, with 12.49 copies served a slot.
 
+=============================== ======================= =======================
+figure                          release 1.3, run AQ     release 1.4, run AR
+=============================== ======================= =======================
+setup at SS, sign-off           +2.61 ps                +6.3 ps
+hold at FF, sign-off            +14.09 ps               +9.8 ps
+port skew at SS / TT / FF       44.6 / 26.3 / 24.6 ps   41.6 ps / 42.4 ps / 41.9 ps
+clock slew at TT                44.6 ps                 59.3 ps
+placed cells                    118,325                 120,575
+full-load standard cells        9.53 mW                 8.91 mW
+partial-load ratio              53.3%                   50.7%
+idle ratio                      7.3%                    6.3%
+SLVT share                      1.65%                   1.89%
+starting utilization            52.24%                  52.24%
+IR drop, VDD / VSS              1.20% / 1.33%           1.20% / 1.20%
+=============================== ======================= =======================
+
+Two figures came close to their limits or moved away from run AQ's. The clock slew at TT is 59.3 ps against the
+specification's 60 ps (run AQ: 44.6 ps), at ``slice_enable[13]``. Its clock comes from ``clkbuf_3_5__f_clk_regs``,
+a leaf of the clk_regs tree that the light-buffer step made a BUFx4: it drives 10 sinks, the farthest about 35 um
+away, under 20 fF in the placement estimate but more once routed. Port skew is 41.6 ps at SS, better than run AQ's
+44.6 ps, but 42.4 ps at TT and 41.9 ps at FF against 26.3 and 24.6 ps. The mean ``clk`` arrival is 771, 551 and
+427 ps at SS, TT and FF (run AQ: 708, 515 and 407 ps). The hand-off views were written; their Liberty arcs were not
+compared with the routed netlist on this run.
+
 What stays open
 ---------------
 
@@ -188,6 +249,9 @@ What stays open
 - The SRAM clock taps are chosen before the light buffers are resized, so the SRAM clocks arrive 25 to 50 ps later
   against the mean than in run AQ, and the hold at the SRAM input pins costs the ECO stage 79 minutes. Choosing the
   taps again after the resizing is the likely mend; it was not tried.
-- The hold margin inside the block is +9.77 ps at FF in the flow against the 12 ps that the flow aims at for the top's flat
+- The hold margin inside the block is +9.8 ps at FF against the 12 ps that the flow aims at for the top's flat
   timing (run AQ: +14.1 ps).
+- The clock slew at TT has 0.7 ps left to the specification's 60 ps, and port skew at TT and FF is larger than in
+  run AQ. The light-buffer step judges a leaf by its placement-estimate load alone; a leaf with sinks spread over
+  tens of microns needs its routed load, or a bound on the spread, before it becomes a BUFx4. Not tried.
 - Only the default DRC draw ran on this layout.

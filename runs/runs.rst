@@ -180,4 +180,13 @@ AQ    d1bca1a      release 1.3: AO's stages to  +0.00261 0.0       +0.0141   0  
                    SIGNOFF PASS (28 checks);
                    outline 52.24%, 9.53 mW,
                    53.3%
+AR    a5d4f25,     release 1.4: synthesis to    +0.00630 0.0       +0.00977  0        0     120,575 15,404.9   r23_partial_load_clock_power
+      70b76d1      placement with d1bca1a's
+                   inputs, lighter clock tree,
+                   fresh global routes, make
+                   signoff --record, 12
+                   threads; SIGNOFF PASS (28
+                   checks); outline 52.24%,
+                   8.91 mW, 50.7%; clock slew
+                   59.3 ps at TT
 ===== ============ ============================ ======== ========= ========= ======== ===== ======= ========== ==========================

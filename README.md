@@ -9,40 +9,46 @@ needs to place, clock and feed the block doc/integration.rst.
 
 ![layout](runs/layout.png)
 
-The picture is the routed layout of run AQ (release 1.3): the SRAM row along the north edge, the port pins along
+The picture is the routed layout of run AR (release 1.4): the SRAM row along the north edge, the port pins along
 the south edge, the register port, clocks and scan on the west edge.
 
-**Status: release 1.3, not signed off.** Release 1.3 carries three repairs of release 1.1 in the RTL, the
-specification, the reference model, the constraints and the flow: a head whose age saturates takes the weight cap
-and equal weights inside an input go to the head loaded first, so every head is granted within the
-specification's waiting bound; a bad descriptor is dropped in the cycle after it is taken even while the hold
-register is full; and mode shift times `scan_en` from `clk` with the tester's 3 ns, holding the SE pins of the
-`clk_reg` chain at 1 (the tester changes `scan_en` only while `clk_reg` stands). The bench holds a test for each,
-which fails on release 1.1's RTL. Release 1.3 is the commit that carries this status; its stage inputs are those
-of d1bca1a, the checkout of run AQ, and later commits change only documents, records and a second bench with its
-entry in the sign-off configuration, which no flow stage reads. Its layout, run AQ,
-is `make signoff NUM_CORES=12 SIGNOFF_RECORD=--record` in the checkout of run AO (140af36, a clean clone with an empty build
-folder, which had run every stage), fast-forwarded to d1bca1a: the stage inputs up to placement are unchanged
-there, so the flow reran from the clock-tree stage to GDS (2 hours 12 minutes), then the full sign-off run in both
-modes at every corner, the own checks and the hand-off views (1 hour 41 minutes). It gave **SIGNOFF PASS** with
-28 checks passed, setup +2.6 ps at SS and hold +14.1 ps at FF among them, and the record (runs/signoff.csv) was
-rewritten with its figures. The own outline check passes at 52.24% starting utilization. One own check fails:
-the partial-load power ratio, 53.3% against 40% (signoff/pending). Run record runs/r22_release_1_3.rst.
+**Status: release 1.4, not signed off.** Release 1.4 is release 1.3 with lighter buffers in the clock tree where
+it runs in every load (a5d4f25): the far-sink buffers are BUFx2, or BUFx4 for more than four sinks, the SRAM clock
+buffers BUFx4, every BUFx12 ahead of the unit gates that drives under 20 fF a BUFx4, and clock buffers left without
+a load are removed. The global-route stage follows each incremental route with a fresh one (70b76d1). Release 1.4
+is the commit that carries this status; its stage inputs are those of 70b76d1, and later commits change only
+documents and records. Its layout, run AR, was built in one build folder that started empty in this checkout:
+synthesis to placement with the stage inputs of d1bca1a (equal to run AO's, and the clock tree of d1bca1a built on
+it repeated run AQ's tree-stage lines), then the clock tree of a5d4f25, and `make signoff NUM_CORES=12
+SIGNOFF_RECORD=--record` at 70b76d1 from global route to GDS (2 hours 33 minutes), the full sign-off run in both
+modes at every corner, the own checks and the hand-off views (2 hours 16 minutes). It gave **SIGNOFF PASS** with
+28 checks passed, setup +6.3 ps at SS and hold +9.8 ps at FF among them, and the record (runs/signoff.csv) was
+rewritten with its figures. The own outline check passes at 52.24% starting utilization. One own check fails: the
+partial-load power ratio, 50.7% against 40% (signoff/pending), below the 51.2% at which this miss is listed
+(release 1.1) and the 53.3% of release 1.3. Run record runs/r23_partial_load_clock_power.rst.
 
-Commits from a5d4f25 on change the clock-tree stage (lighter buffers where the tree runs in every load) and the
-global-route stage (a fresh route after each incremental one), to bring the partial-load ratio back down. Their
-layout, run AR (stage inputs of 70b76d1), reached GDS with the flow's setup +6.3 ps at SS and hold +9.8 ps at FF,
-and its own power check gives 50.7% at partial load and 6.3% idle of 8.91 mW. Its sign-off run has not finished,
-so release 1.3 stays the signed-off layout and the figures below are release 1.3's.
+Against release 1.3, release 1.4 keeps the 12-cycle slot, 900 MHz with setup and hold met, the first grant in 25
+cycles and every other target of the table below. Standard-cell power at the typical corner on the routed netlist
+with its parasitics is 8.91 mW at full load against 9.53 mW, 4.52 mW at partial load (50.7%) against 5.08 mW
+(53.3%) and 0.57 mW idle (6.3%) against 0.70 mW (7.3%). Run AQ's rise over run AP lay in its clock tree alone, 0.32
+mW at partial load on one placement, most of it in 40 far-sink BUFx12 between the root gate and the unit gates,
+which run in every load. Other figures moved, all within the specification's limits: setup +6.3 ps against +2.6 ps;
+hold +9.8 ps against +14.1 ps, below the 12 ps that the flow aims to keep inside the block for the top's flat
+timing; port skew 41.6 ps at SS against 44.6 ps, but 42.4 and 41.9 ps at TT and FF against 26.3 and 24.6 ps; the
+clock slew at TT 59.3 ps against 44.6 ps, 0.7 ps inside the 60 ps limit, at a leaf of the clk_regs tree that the
+lighter tree made a BUFx4 for ten flops spread over about 35 um; 120,575 placed cells against 118,325, 17,289 of them hold buffers
+(release 1.1: 15,240; run AQ's were not counted); SLVT share 1.89% against 1.65%. The lighter tree makes the SRAM
+clocks 25 to 50 ps later against the mean of the registers, because their taps are chosen before the resizing, and
+the ECO stage, whose hold repair spent most of its iterations on the SRAM input pins, took 79 minutes against 52 in
+run AI (runs/r23_partial_load_clock_power.rst).
 
-Against release 1.1, release 1.3 keeps the 12-cycle slot, 900 MHz with setup and hold met, the first grant in 25
-cycles and every other target of the table below; these figures moved: setup at SS +2.6 ps against +3.8 ps, hold
-+14.1 ps against +12.1 ps, port skew 44.6 ps at SS against 45.0 ps, clock slew at TT 44.6 ps against 41.6 ps,
-SLVT share 1.65% against 1.25%, 118,325 placed cells against 117,260, full-load standard-cell power 9.53 mW
-against 9.18 mW (within release 1.1's own aim of 9.79 mW), idle 7.3% against 6.7%, and the partial-load ratio
-53.3% against 51.2%, which stays a listed miss. The power rose in the clock tree (5.18 mW of clock power at
-sign-off against 4.76 mW in run AP), most likely in the new far-sink buffers ahead of the gates, which run in every
-load; the tree's parts were not compared with run AP's (runs/r22_release_1_3.rst).
+Release 1.3 (run AQ, d1bca1a, SIGNOFF PASS with 28 checks, runs/r22_release_1_3.rst) carries three repairs of
+release 1.1 in the RTL, the specification, the reference model, the constraints and the flow: a head whose age
+saturates takes the weight cap and equal weights inside an input go to the head loaded first, so every head is
+granted within the specification's waiting bound; a bad descriptor is dropped in the cycle after it is taken even
+while the hold register is full; and mode shift times `scan_en` from `clk` with the tester's 3 ns, holding the SE
+pins of the `clk_reg` chain at 1 (the tester changes `scan_en` only while `clk_reg` stands). The bench holds a
+test for each, which fails on release 1.1's RTL. Release 1.4 keeps all three. Its partial-load ratio was 53.3%.
 
 Release 1.2 (run AM, a clean checkout of 27aef85, SIGNOFF PASS, runs/r19_release_1_2.rst) carried the same three
 repairs with equal heads ordered by time stamp, whose larger netlist gave 53.45% starting utilization in the frozen
@@ -95,31 +101,31 @@ the LEF's 1,845 pins, layers and outline match the pin order and the final DEF.
 
 ## Targets and results
 
-Figures from run AQ (release 1.3, d1bca1a, 12 threads, runs/r22_release_1_3.rst), with run
-AI's beside them (release 1.1, a clean checkout of bacc07c, runs/r18_release_1_1.rst). Release 1.0's are in
-runs/r16_release_1_0.rst.
+Figures from run AR (release 1.4, stage inputs of 70b76d1, 12 threads, runs/r23_partial_load_clock_power.rst),
+with run AQ's beside them (release 1.3, d1bca1a, runs/r22_release_1_3.rst). Release 1.1's are in
+runs/r18_release_1_1.rst and release 1.0's in runs/r16_release_1_0.rst.
 
-| target | limit | release 1.1, run AI | release 1.3, run AQ |
+| target | limit | release 1.3, run AQ | release 1.4, run AR |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +3.8 ps (met) | +2.6 ps (met) |
-| hold at SS, TT and FF | slack >= 0 | +12.1 ps at FF (met) | +14.1 ps at FF (met) |
-| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner | met in both modes at every corner; `scan_en` in mode shift +5.11 ns setup at SS (the worst path captured by `clk` in that mode), the mode's worst hold +14.1 ps at FF |
-| port registers within 5% of the mean arrival | 55.6 ps | 45.0 ps at SS, 37.2 ps at TT, 32.3 ps at FF (met) | 44.6 ps at SS, 26.3 ps at TT, 24.6 ps at FF (met) |
-| clock slew at TT | 60 ps | 41.6 ps | 44.6 ps |
-| throughput | one matching per 12 cycles | 12 cycles (bench_slot_cycles) | 12 cycles |
-| first-grant latency from sleep | 30 cycles | 25 cycles (bench_first_grant_cycles) | 25 cycles |
-| placed cells | estimate about 50,000; corrected plan about 113,000 to 117,000 at K = 3 | 117,260: 74,316 synthesized logic, 11,593 flops, 344 clock gates, 15,240 hold buffers, 12,139 repair buffers, 3,564 clock-tree cells, 64 scan port buffers; 86,208 logic cells within the sign-off size plan of 100,000 | 118,325 (95,715 synthesized) |
-| SLVT share | at most 25% | 1.25% (own check, final netlist) | 1.65% |
-| scan chains | at most 500 flops | 32 chains, longest 372; shift simulation of every chain passes | 32 chains, longest 374; shift simulation passes |
-| outline | 2.5:1 at 52% starting utilization, frozen | 311.850 x 124.740 um, die_area_um2 goal 38,900.169 um2 passes; 52.00% (59.58% after routing, without fill) | the same frozen outline, die-area goal passes; 52.24% starting utilization (met; 59.80% after routing, without fill) |
+| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +2.6 ps (met) | +6.3 ps (met) |
+| hold at SS, TT and FF | slack >= 0 | +14.1 ps at FF (met) | +9.8 ps at FF (met) |
+| register clock, scan shift | 4.0 ns, 10 ns | met in both modes at every corner; `scan_en` in mode shift +5.11 ns setup at SS (the worst path captured by `clk` in that mode), the mode's worst hold +14.1 ps at FF | met in both modes at every corner; `scan_en` in mode shift +5.10 ns setup at SS, the mode's worst hold +9.8 ps at FF |
+| port registers within 5% of the mean arrival | 55.6 ps | 44.6 ps at SS, 26.3 ps at TT, 24.6 ps at FF (met) | 41.6 ps at SS, 42.4 ps at TT, 41.9 ps at FF (met) |
+| clock slew at TT | 60 ps | 44.6 ps | 59.3 ps |
+| throughput | one matching per 12 cycles | 12 cycles | 12 cycles |
+| first-grant latency from sleep | 30 cycles | 25 cycles | 25 cycles |
+| placed cells | estimate about 50,000; corrected plan about 113,000 to 117,000 at K = 3 | 118,325 (95,715 synthesized) | 120,575: 75,310 synthesized logic, 11,641 flops, 344 clock gates, 17,289 hold buffers, 12,283 repair buffers, 3,644 clock-tree cells, 64 scan port buffers |
+| SLVT share | at most 25% | 1.65% | 1.89% |
+| scan chains | at most 500 flops | 32 chains, longest 374; shift simulation passes | 32 chains, longest 374; shift simulation passes |
+| outline | 2.5:1 at 52% starting utilization, frozen | the same frozen outline, die-area goal passes; 52.24% starting utilization (met; 59.80% after routing, without fill) | the same frozen outline, die-area goal passes; 52.24% starting utilization (met; 60.18% after routing, without fill) |
 | flops behind clock gates | at least 92% | 99.25% | 99.25% |
-| idle and partial-load power | 15% and 40% of full load | 6.7% and 51.2% (partial misses) of 9.18 mW, routed netlist with its parasitics; the four partial-load inputs are accepted at 100.2% of line rate over the window | 7.3% and 53.3% (partial misses) of 9.53 mW |
-| SRAM enabled only with an access | idle and partial runs | wrapper checks pass in every bench run | pass |
-| no control output unknown after reset | four-state run | passes, from power-up with gates closed on unknown enables | passes |
-| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.32% VSS at 33.97 mW (SRAMs 24.8 mW) | 1.20% VDD, 1.33% VSS at 34.35 mW |
-| DRC, LVS, routing, antennas | sign-off | pass (ASAP7 has no antenna rules) | pass |
-| equivalence, gate-level simulation, crossings | sign-off | pass | pass; crossings 12 of 12 |
-| mutants and coverage | sign-off bars | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% |
+| idle and partial-load power | 15% and 40% of full load | 7.3% and 53.3% (partial misses) of 9.53 mW | 6.3% and 50.7% (partial misses) of 8.91 mW, routed netlist with its parasitics; the four partial-load inputs are accepted at 100.2% of line rate over the window |
+| SRAM enabled only with an access | idle and partial runs | pass | pass |
+| no control output unknown after reset | four-state run | passes | passes |
+| static IR drop | 2.4% at the workload's power | 1.20% VDD, 1.33% VSS at 34.35 mW | 1.20% VDD, 1.20% VSS at 33.68 mW |
+| DRC, LVS, routing, antennas | sign-off | pass | pass |
+| equivalence, gate-level simulation, crossings | sign-off | pass; crossings 12 of 12 | pass; crossings 12 of 12 |
+| mutants and coverage | sign-off bars | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.5% | pass, 26 of 30 and 20 of 20; lines 100%, branches 99.6% |
 
 The SRAM views are typical only, so the IR drop, the total power and the timing of SRAM paths are estimates. The
 power ratios are of standard-cell power alone. For power and IR analysis sign-off reads copies of the SRAM views
@@ -154,9 +160,14 @@ Closed:
   abstract LEF, a Liberty model a corner, netlist, SPEF, SDC, pin order, bump list, power and IR reports) into
   build/flow/handoff, and fails if any step fails. Runs N, R and S ran it from clean checkouts of the frozen RTL,
   runs R and S without a stop.
-- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S, T, W, X, Z, AI, AM
-  and AQ, runs S, X, Z, AI and AM from clean checkouts, run AQ from the clock-tree stage on in a clean checkout's
-  build.
+- Every check of the sign-off command, in both modes at every corner: SIGNOFF PASS in runs S, T, W, X, Z, AI, AM,
+  AQ and AR, runs S, X, Z, AI and AM from clean checkouts, run AQ from the clock-tree stage on in a clean checkout's
+  build, run AR in a build folder that started empty in this checkout, with the clock tree and global route of
+  later commits than its placement (see Status).
+- Release 1.4 (runs/r23_partial_load_clock_power.rst): run AR with the stage inputs of 70b76d1, SIGNOFF PASS with
+  the lock and the die-area goal compared and the record rewritten; the own outline check passes at 52.24%. The
+  partial-load ratio falls from release 1.3's 53.3% to 50.7%, below the 51.2% at which the miss is listed. Run
+  AQ's rise over run AP was placed in the clock tree by comparing both trees part by part on one placement.
 - Release 1.3 (runs/r22_release_1_3.rst): run AQ at d1bca1a, SIGNOFF PASS with the lock and the die-area goal
   compared and the record rewritten; the own outline check passes at 52.24%. The order of equal heads by loading
   (8ec5103), tie cells split at placement (140af36), hold buffers where the short path branches off (900db09) and
@@ -188,32 +199,38 @@ Closed:
 
 Open (signoff/pending):
 
-- Partial-load power ratio: 53.3% against 40% in run AQ (release 1.3; 51.1% in release 1.2, 51.2% in release 1.1,
-  54.1% in release 1.0), up in release 1.3 with the clock tree's power (most likely its far-sink buffers);
-  the idle ratio meets its limit. The four partial-load inputs are taken at line rate over the window, but at
+- Partial-load power ratio: 50.7% against 40% in run AR (release 1.4; 53.3% in release 1.3, 51.1% in release 1.2,
+  51.2% in release 1.1, 54.1% in release 1.0); the idle ratio meets its limit. The four partial-load inputs are taken at line rate over the window, but at
   fanout 8 they offer 20.8 copies a slot, of which 12.4 are served against 15.4 at full load, so their queues grow
   and the matcher, queue pairs and residue stores work near full load. Three attempts missed before release 1.1:
   two in the RTL (runs/r07_power_study.rst) and one in the clock tree (run V, runs/r12_clock_power_attempt.rst).
   Release 1.1's recovery took the ratio from 54.1% to 51.2%; even a clock tree with no power above the unit gates
   would leave 42 to 43% (run R). Meeting 40% needs an architecture change, which no report has yet asked for.
 
+Known limit without a row: in release 1.4 the clock slew at TT is 59.3 ps against the specification's 60 ps
+(release 1.3: 44.6 ps), port skew at TT and FF is 42.4 and 41.9 ps (release 1.3: 26.3 and 24.6 ps), and hold
+inside the block is +9.8 ps at FF, below the flow's own aim of 12 ps for the top's flat timing (release 1.3: +14.1
+ps). The tree stage resizes a light leaf by its placement-estimate load alone and chooses the SRAM clock taps
+before it resizes; the record names both as the next changes to try (runs/r23_partial_load_clock_power.rst).
+
 Known limit without a row: mode shift times `scan_en` from `clk` only. The 66 SE pins of the `clk_reg` chain are
 held at 1 there, because from `clk` they would take the crossing bound of one core period, which the tester's
 3 ns cannot meet, so the tester must change `scan_en` only while `clk_reg` stands (integration notes).
 
 Known limit without a row: the Liberty models' clock-to-output arcs are 0.8 to 1.8 ps faster than the routed
-netlist's in run AQ (reg_ack at the slow corner 1.79 ps, 0.61%), 0.4 to 1.9 ps in run AI (reg_ack at the slow corner 1.92 ps, 0.64%; in release 1.0 2.07 ps, the one row beyond the
+netlist's in run AQ (reg_ack at the slow corner 1.79 ps, 0.61%; run AR's views were not compared), 0.4 to 1.9 ps in run AI (reg_ack at the slow corner 1.92 ps, 0.64%; in release 1.0 2.07 ps, the one row beyond the
 check's 2 ps). The model holds each port wire as a lumped pin capacitance and leaves out part of its RC delay,
 which grows with the wire's resistance, about 1 kohm on reg_ack (runs/r16_release_1_0.rst).
 
 Checked only in part, by the sign-off command's own notes: the DRC deck runs on 84 of the die's 416 windows in
 each draw. On run AI's GDS (release 1.1) nine draws passed (the default and seeds 2 to 9) and cover 286 of the
 windows, as scripts/drc_window_count.py counts them from the window files; 86 of the 130 never drawn lie in the
-four rows over the SRAMs, and those 130 were not checked on this layout. On run AQ's GDS (release 1.3) only the
-default draw ran (84 windows); no seeded draw was run on it. On run W's GDS, whose geometry release
+four rows over the SRAMs, and those 130 were not checked on this layout. On the GDS of runs AQ and AR (releases 1.3
+and 1.4) only the default draw ran (84 windows); no seeded draw was run on them. On run W's GDS, whose geometry release
 1.0's runs X and Z repeat, eleven draws had covered 303 windows. 133 of 36,166 compare points of the RTL-to-netlist check rest
 on random simulation instead of a proof in run AI (123 in release 1.0); in run AQ the check reports every output,
-register, clock, reset and macro input proved, with scan_en and test_mode at 0. Four mutants of the main draw and seven of
+register, clock, reset and macro input proved, with scan_en and test_mode at 0; in run AR it passed its 6 items
+with scan_en and test_mode at 0, and its proof counts were not read. Four mutants of the main draw and seven of
 the review draws survive, each changing logic whose value no port shows (runs/function_bench_mutants.rst). A
 fault found outside the draws, core writes to DROPS, SLOT or HEAD that load their data into the core's CONFIG,
 is caught only by the second bench, tb/snowdon_mcs_regs_tb.sv. The sign-off command runs it in coverage and
@@ -242,8 +259,11 @@ and in 896 s in a clean clone of c467354 with an empty HOME, within its 20-minut
 | `make other-k` | the bench and model cases at K = 4, 5 and 6 |
 
 build/ may be a link to a cache folder; every result is rebuilt from the committed files. runs/signoff.csv is
-written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds the figures of run AQ
-(release 1.3). From the clock-tree stage on, run AQ took 2 hours 12 minutes to GDS and 1 hour 41 minutes for the
+written by `signoff run --record` (`make signoff SIGNOFF_RECORD=--record`) and holds the figures of run AR
+(release 1.4). On 12 threads run AR took 19 minutes from synthesis to placement, 16 for the clock tree, and from
+global route on 17 minutes to global route, 28 for detailed route, 79 for the ECO stage, 29 for the swap,
+threshold and final stages and GDS, and 2 hours 16 minutes for the sign-off run, the own checks and the hand-off
+views. From the clock-tree stage on, run AQ took 2 hours 12 minutes to GDS and 1 hour 41 minutes for the
 sign-off run, the own checks and the hand-off views on 12 threads; run AO, the same checkout's full flow to GDS,
 took 2 hours 42 minutes. `make signoff` from a clean checkout took 3 hours 8 minutes in run AI on 12 threads: 38
 minutes to global route, 32 for detailed route, 52 for the ECO stage with its fresh global route and second
