@@ -11,12 +11,13 @@ differ from release 1.3's, and with them the power, the hold margin, the clock a
 here. The block is not signed off, because the
 project's own partial-load power check fails (README).
 
-The release record of run AQ set each corner's Liberty model beside the routed netlist with its parasitics: the
-input checks agreed to 0.01 ps, and the clock-to-output arcs of the model were 0.8 to 1.8 ps faster than the
-netlist's (under 1%), reg_ack the most, because the model holds each port wire as a lumped capacitance and leaves out part of its RC
-delay, which grows with the wire's resistance (about 1 kohm on reg_ack). Run AR's views were not compared. Allow that much at the top: setup at the block's outputs may be up to 1.8 ps
-worse, and hold that much better, than the model gives. ``make -f flow/flow.mk
-handoff-arcs lef-readback`` repeats that comparison and the read-back of the abstract on any finished build.
+``make -f flow/flow.mk handoff-arcs lef-readback`` sets each corner's Liberty model beside the routed netlist with
+its parasitics and reads the abstract back, on any finished build. On run AR's views the input checks agree to
+0.01 ps, and the clock-to-output arcs of the model are 0.8 to 1.9 ps faster than the netlist's (under 1%; run AQ:
+0.8 to 1.8 ps), the register port's outputs the most, because the model holds each port wire as a lumped
+capacitance and leaves out part of its RC delay, which grows with the wire's resistance (about 1 kohm on reg_ack).
+Allow that much at the top: setup at the block's outputs may be up to 1.9 ps worse, and hold that much better,
+than the model gives.
 
 Hand-off views
 --------------
@@ -44,7 +45,7 @@ The outline is frozen at 311.850 x 124.740 um, with the core from (3.186, 2.160)
 floorplan stage places it from these fixed figures, so a later run of the flow keeps it.
 
 Each model is written in an OpenROAD session with only its own corner loaded, so the fast model carries fast
-delays (``grant_valid[0]`` clock-to-output in run AQ at a 6.58 fF load: 895, 643 and 500 ps at SS, TT and FF). The
+delays (``grant_valid[0]`` clock-to-output in run AR at a 6.84 fF load: 952, 676 and 517 ps at SS, TT and FF). The
 models are written from the functional constraints without ``set_driving_cell``, because the top's own driver
 would otherwise be counted twice.
 

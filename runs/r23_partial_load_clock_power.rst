@@ -239,8 +239,11 @@ specification's 60 ps (run AQ: 44.6 ps), at ``slice_enable[13]``. Its clock come
 a leaf of the clk_regs tree that the light-buffer step made a BUFx4: it drives 10 sinks, the farthest about 35 um
 away, under 20 fF in the placement estimate but more once routed. Port skew is 41.6 ps at SS, better than run AQ's
 44.6 ps, but 42.4 ps at TT and 41.9 ps at FF against 26.3 and 24.6 ps. The mean ``clk`` arrival is 771, 551 and
-427 ps at SS, TT and FF (run AQ: 708, 515 and 407 ps). The hand-off views were written; their Liberty arcs were not
-compared with the routed netlist on this run.
+427 ps at SS, TT and FF (run AQ: 708, 515 and 407 ps). The hand-off views were written, and ``make -f flow/flow.mk handoff-arcs lef-readback`` on them passed: 16
+arcs at each of slow, typical and fast, none beyond 2% or 2 ps, the checks equal to 0.01 ps and the models'
+clock-to-output arcs 0.8 to 1.9 ps faster than the netlist's (``reg_rdata[0]`` at slow the most); the LEF's 1,845
+pins, outline and obstructions agree with the pin order and the DEF. The broken-input runs of these two checks
+were not repeated.
 
 What stays open
 ---------------

@@ -217,8 +217,9 @@ Known limit without a row: mode shift times `scan_en` from `clk` only. The 66 SE
 held at 1 there, because from `clk` they would take the crossing bound of one core period, which the tester's
 3 ns cannot meet, so the tester must change `scan_en` only while `clk_reg` stands (integration notes).
 
-Known limit without a row: the Liberty models' clock-to-output arcs are 0.8 to 1.8 ps faster than the routed
-netlist's in run AQ (reg_ack at the slow corner 1.79 ps, 0.61%; run AR's views were not compared), 0.4 to 1.9 ps in run AI (reg_ack at the slow corner 1.92 ps, 0.64%; in release 1.0 2.07 ps, the one row beyond the
+Known limit without a row: the Liberty models' clock-to-output arcs are 0.8 to 1.9 ps faster than the routed
+netlist's in run AR (reg_rdata[0] at the slow corner 1.90 ps), 0.8 to 1.8 ps in run AQ (reg_ack at the slow
+corner 1.79 ps, 0.61%), 0.4 to 1.9 ps in run AI (reg_ack at the slow corner 1.92 ps, 0.64%; in release 1.0 2.07 ps, the one row beyond the
 check's 2 ps). The model holds each port wire as a lumped pin capacitance and leaves out part of its RC delay,
 which grows with the wire's resistance, about 1 kohm on reg_ack (runs/r16_release_1_0.rst).
 
