@@ -244,7 +244,8 @@ The test command, as CI runs it, is `bash .ci/run`, which calls `make ci`. It ru
 coverage, the flow through global placement, the early sign-off check on the placed database and the floorplan
 check, and ends with a line `N passed, N failed`. The function checks run beside the flow steps, and the early
 sign-off check beside the scan stitching and floorplan checks. CI passed in 594 s on the landing of 1cd2175,
-and in 896 s in a clean clone of c467354 with an empty HOME, within its 20-minute aim; on the slower machines before it took 1,409 s at 309808d and 1,955 s at 566c37b.
+in 896 s in a clean clone of c467354 and in 764 s in a clean clone of ce888d0 (release 1.4), each with an empty
+HOME, within its 20-minute aim; on the slower machines before it took 1,409 s at 309808d and 1,955 s at 566c37b.
 
 | command | does |
 |---|---|
